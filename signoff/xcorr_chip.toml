@@ -40,6 +40,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# Scan lockup latches, placed where a chain passes from one clock to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) hold the last bit of one clock's segment for half a cycle where a scan chain changes clock"
+
+# Lane FIFO crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_front.u_lane_rx*.overrun_toggle*", "u_core.u_front.u_lane_rx*.read_gray*", "u_core.u_front.u_lane_rx*.u_write_gray_sync.d*"]
+reason = "the FIFO pointers cross in Gray code and the overrun flag as a toggle, each through two flip-flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_front.u_lane_rx*.storage*"]
+reason = "a FIFO word is read in the core clock only after the synchronized write pointer shows it written, and it holds until popped"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_front.u_lane_rx*.lane_reset*"]
+modes = ["func"]
+reason = "the pin reset and the host's lane reset bit reach each clock only through a two-stage reset synchronizer, which asserts at once and releases on the clock"
+
+# Scan outputs in functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_front.u_lane_rx*.capture_marker*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries the last flop of a chain and is sampled by the tester only in shift mode; in func mode nothing reads it"
+
 # Scan ports, timed by the tester against core_clk at the pins in both modes.
 # In func they are idle, and their delays only keep every port constrained.
 [[timing.port]]
