@@ -39,3 +39,13 @@ set_input_delay -clock core_clk -max 4.0 $tester_inputs
 set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set_output_delay -clock core_clk -max 4.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# Functional captures across clocks
+# scan_en selects the scan input at every scan flop, so a value that reaches
+# a D pin from a register of another clock is never shifted out. Hold is
+# released on those captures only. Their setup, and every path from a port,
+# stays timed.
+set core_registers [all_registers -clock [get_clocks core_clk] -edge_triggered -cells]
+set lane_registers [all_registers -clock [get_clocks lane*_clk] -edge_triggered -cells]
+set_false_path -hold -from $lane_registers -to [get_pins -of_objects $core_registers -filter "lib_pin_name == D"]
+set_false_path -hold -from $core_registers -to [get_pins -of_objects $lane_registers -filter "lib_pin_name == D"]
