@@ -13,10 +13,10 @@ ci-model:
 	@echo "ci-model: start"
 	$(PYTHON_TEST) -m pytest -q tests/test_model.py
 
-# Check the lock, the design description, the testbench and its mutants on the RTL
+# Check the lock, the design description, the testbench, its coverage and its mutants on the RTL
 ci-function:
 	@echo "ci-function: start"
-	signoff run signoff/xcorr_chip.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function
+	signoff run signoff/xcorr_chip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_function
 
 # Check constraints and taps on the globally placed database
 ci-early: ci-place

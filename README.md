@@ -55,7 +55,7 @@ this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with pad ring and SRAMs, power grid, scan replacement and placement |
 | `make route` | clock trees, routing and ECO on the placed database |
 | `make finish views` | GDS with seal ring and fill, and the hand-off views |
