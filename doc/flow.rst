@@ -23,7 +23,15 @@ ECO         ``flow/eco.tcl``        ``eco.odb``, ``eco.def``, ``eco.sdc``, ``eco
 ==========  ======================  ================================================================
 
 Synthesis reads every file in ``rtl/`` with ``read_slang``, flattens the
-design and maps it on the slow Liberty (1.08 V, 125 C). Logic is mapped by
+design and maps it on the slow Liberty (1.08 V, 125 C). It runs the steps of
+Yosys's ``synth`` command one by one, without state-machine re-encoding and
+with ``-keepdc`` on every optimization, so that no two registers are merged,
+even where they always hold the same value (each pair's distributed samples,
+the top bits of a binary and a Gray pointer). Only flops that never leave
+their reset value are removed. Each flop is named after the register bit that
+it drives, with the suffix ``_reg`` (``u_core.u_spi.state[0]_reg``), so that
+the sign-off tool's comparison of the final netlist with the RTL finds a
+partner for every register. Logic is mapped by
 ABC with the script in ``flow/abc.script``, which maps for delay with area
 recovery and then buffers and sizes the netlist. ABC's default script maps
 this design into chains of the weakest cells. Pads, SRAMs, clock gates and the

@@ -15,8 +15,51 @@ read_slang --ignore-assertions --top xcorr_chip -G LAGS=$::env(LAGS) {*}$::env(R
 hierarchy -check -top xcorr_chip
 
 # Elaborate and flatten
-synth -top xcorr_chip -flatten
-opt -purge
+# Yosys's proc and rename go through the yosys command, since Tcl has
+# commands of the same names.
+yosys proc
+flatten
+opt_expr
+opt_clean
+
+# Optimize words, keeping every register
+# These are the steps of Yosys's synth command, changed so that every RTL
+# register keeps a flop of its own. The FSM pass is left out, since it
+# re-encodes the SPI state as one-hot. Every opt runs with -keepdc, so that
+# opt_merge joins no flops with an undefined initial value (all of them here).
+# Equal registers, such as each pair's distributed samples or the top bits of
+# a binary and a Gray pointer, then stay apart. With -nordff, a register
+# behind a constant table is not folded into a ROM's read port.
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+
+# Map words to gates
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+
+# Remove flops that never leave their reset value
+opt_dff
+opt -fast -keepdc
+
+# Name flops after their register bits
+# Each flop takes the name of the bit it drives with the suffix _reg, in
+# place of Yosys's flop type, which would put a dollar sign in every name.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+opt_clean -purge
 
 # Map registers on the slow corner
 set dont_use_flags {}

@@ -49,7 +49,7 @@ reason = "lockup latches (sg13g2_dllrq_1) hold the last bit of one clock's segme
 # Lane FIFO crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_front.u_lane_rx*.overrun_toggle*", "u_core.u_front.u_lane_rx*.read_gray*", "u_core.u_front.u_lane_rx*.u_write_gray_sync.d*"]
+from = ["u_core.u_front.u_lane_rx*.overrun_toggle*", "u_core.u_front.u_lane_rx*.read_gray*", "u_core.u_front.u_lane_rx*.write_gray*"]
 reason = "the FIFO pointers cross in Gray code and the overrun flag as a toggle, each through two flip-flops of the receiving clock"
 
 [[crossing]]
@@ -59,7 +59,7 @@ reason = "a FIFO word is read in the core clock only after the synchronized writ
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_front.u_lane_rx*.lane_reset*"]
+from = ["rst_n", "u_core.u_regs.lane_reset*"]
 modes = ["func"]
 reason = "the pin reset and the host's lane reset bit reach each clock only through a two-stage reset synchronizer, which asserts at once and releases on the clock"
 
