@@ -209,6 +209,8 @@ module xcorr_tb;
   logic [63:0] read_word[longint];
   int expected_frames[$];
   bit frame_bad[int];
+  int case_delay_now[4];
+  bit case_delay_listed[4];
 
   function automatic logic [7:0] synth_data(int lane, longint position);
     logic [31:0] hash;
@@ -497,6 +499,7 @@ module xcorr_tb;
       current.d[index] = '0;
       current.v[index] = '0;
       current.a[index] = '0;
+      case_delay_listed[index] = 1'b0;
     end
 
     // Read settings
@@ -528,6 +531,13 @@ module xcorr_tb;
       end else if (key == "apply_at") begin
         void'($sscanf(line, "%s %d", key, current.line));
         case_applies.push_back(current);
+      end else if (key == "delay_now") begin
+        count = $sscanf(line, "%s %d %h", key, channel, d_value);
+        if (count != 3 || channel < 0 || channel > 3) fail({"case ", name, ": bad line ", line});
+        else begin
+          case_delay_now[channel] = int'(d_value[13:0]);
+          case_delay_listed[channel] = 1'b1;
+        end
       end else if (key != "") fail({"case ", name, ": unknown settings line ", line});
     end
     $fclose(file);
@@ -1522,6 +1532,26 @@ module xcorr_tb;
 
   int dark_pairs[] = '{1, 3, 5};
 
+  // Run the saturation case after a reset, then read the delays that its rates ended on
+  task automatic test_saturation();
+    bit ok;
+    int values[4];
+    note("saturation: negative y and z saturation and both rate limits, after a reset");
+    stream_mode = MODE_IDLE;
+    pulse_reset(50.0);
+    wait_out_of_reset();
+    run_case("saturation", 1'b1, ok);
+    if (!ok) return;
+    read_delay_now(values);
+    for (int channel = 0; channel < 4; channel++)
+      if (!case_delay_listed[channel])
+        fail($sformatf("saturation: settings give no delay_now for channel %0d", channel));
+      else check_word($sformatf("saturation: DELAY_NOW_%0d after the last step", channel),
+                      64'(values[channel]), 64'(case_delay_now[channel]));
+    note($sformatf("saturation: DELAY_NOW %0d %0d %0d %0d after the last step", values[0], values[1],
+                   values[2], values[3]));
+  endtask
+
   task automatic test_dark_channel();
     bit ok;
     note("dark_channel: case with channel 2 at zero");
@@ -1884,15 +1914,31 @@ module xcorr_tb;
     byte_queue_t rx;
     logic [31:0] value;
     logic [31:0] cause;
+    logic [31:0] functional_cycle;
+    logic [31:0] bypass_cycle;
     start_lanes(0.0, 0.0, 0.0, 0.0);
+
+    // Mark lane 0 while rst_n is low and lanes 1 to 3 just after it rises, which must not align
+    note("resets: lane 0 marked while rst_n is low at power-up, lanes 1 to 3 marked after it rises");
+    synth_mark.delete();
+    start_stream(MODE_SYNTH);
+    for (int line = 0; line < 15; line++) add_marker(line, 4'b0001);
+    fork
+      begin
+        @(posedge rst_n);
+        add_marker(lane_line(0) + 3, 4'b1110);
+      end
+    join_none
     power_on_reset();
+    expect_reg(REG_STATUS, 32'h00, "STATUS after lane 0 markers during rst_n", 32'h01);
+    expect_reg(REG_IRQ_STATUS, 32'h00, "IRQ_STATUS after lane 0 markers during rst_n", 32'h10);
+
     configure_run(4, 128);
     write_models(zero_d, zero_v, zero_a);
-    marker_first = 300;
+    reg_write(REG_MODEL_APPLY, 32'd1);
+    marker_first = lane_line(0) + 300;
     marker_period = 1000;
     add_periodic_markers(marker_first, marker_period, 400);
-    reg_write(REG_MODEL_APPLY, 32'd1);
-    start_stream(MODE_SYNTH);
     wait_running("running before rst_n", ok);
 
     read_model_lags();
@@ -1920,6 +1966,14 @@ module xcorr_tb;
     expect_reg(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after a write that spanned rst_n");
     expect_reg(REG_ID, reset_value(REG_ID), "ID after the write that spanned rst_n");
 
+    note("resets: rst_n with test_mode high bypasses the reset synchronizers");
+    cycle_after_reset(1'b0, functional_cycle);
+    cycle_after_reset(1'b1, bypass_cycle);
+    if (bypass_cycle - functional_cycle != 32'd2)
+      fail($sformatf("CYCLE %0d with test_mode high, %0d without; the bypass must add exactly 2",
+                     bypass_cycle, functional_cycle));
+    else note($sformatf("test_mode bypass: CYCLE %0d, %0d without it", bypass_cycle, functional_cycle));
+
     note("resets: each lane reset alone, swept over the lane clock");
     configure_run(4, 128);
     for (int lane = 0; lane < 4; lane++)
@@ -1945,6 +1999,9 @@ module xcorr_tb;
     reg_write(REG_LOSS_CAUSE, cause);
     wait_status(32'h01, 32'h01, 20.0, "realignment after the four lane resets", ok);
 
+    note("resets: lane 0 reset while its FIFO holds marked samples, lanes 1 to 3 marked after it");
+    check_held_samples_dropped();
+
     note("resets: rst_n with the four lane resets set");
     reg_write(REG_CONTROL, 32'h0000_040F);
     pulse_reset(50.0);
@@ -1958,6 +2015,66 @@ module xcorr_tb;
     pulse_reset(50.0);
     wait_out_of_reset();
     run_case("fold_read", 1'b1, ok);
+  endtask
+
+  // Release rst_n 4.5 ns after a core edge and read CYCLE 200 ns later, so that both calls sample alike
+  task automatic cycle_after_reset(bit bypass, output logic [31:0] value);
+    test_mode = bypass;
+    @(posedge core_clk);
+    #(4.5);
+    rst_n = 1'b0;
+    irq_clear_window = 40;
+    #(7.0 * core_period);
+    rst_n = 1'b1;
+    #(200.0);
+    reg_read(REG_CYCLE, value);
+    test_mode = 1'b0;
+  endtask
+
+  // Fill lane 0's FIFO with marked samples while lane 1 is in reset, reset lane 0 as well, and mark
+  // lanes 1 to 3 just after both resets end. Nothing that lane 0 captured before its reset ended
+  // may reach the aligner, so no alignment may be gained until the next shared marker.
+  task automatic check_held_samples_dropped();
+    longint now_line;
+    longint last_line;
+    longint late_line;
+    realtime clear_bit;
+    real write_ns;
+    real late_ns;
+    logic [31:0] cause;
+    logic [31:0] value;
+    bit ok;
+
+    // Keep the shared markers out of the three writes and the STATUS read after them
+    now_line = lane_line(0);
+    for (longint line = next_periodic_marker(now_line - 1, marker_first, marker_period);
+         line < now_line + 2500; line += marker_period)
+      remove_marker(line, 4'hF);
+
+    // Hold lane 1 in reset, then mark lane 0 up to 150 ns before the clearing write's last bit
+    reg_write(REG_CONTROL, 32'h0000_0402);
+    write_ns = spi_bit_offset(47) + SPI_HALF_NS + SPI_TAIL_NS + SPI_GAP_NS;
+    clear_bit = $realtime + write_ns + spi_bit_offset(47);
+    now_line = lane_line(0);
+    last_line = now_line + 3;
+    while (line_time(0, last_line + 1) + LAUNCH_MAX_NS < clear_bit - 150.0) last_line++;
+    late_line = last_line;
+    while (line_time(1, late_line) < clear_bit + 80.0) late_line++;
+    for (longint line = now_line + 3; line <= last_line; line++) add_marker(line, 4'b0001);
+    add_marker(late_line, 4'b1110);
+    note($sformatf("held markers: lane 0 lines %0d to %0d, lanes 1 to 3 line %0d", now_line + 3,
+                   last_line, late_line));
+    reg_write(REG_CONTROL, 32'h0000_0403);
+    reg_write(REG_CONTROL, 32'h0000_0400);
+    late_ns = spi_start_time + spi_bit_offset(47) - clear_bit;
+    if (late_ns > 1.0 || late_ns < -1.0)
+      fail($sformatf("bench: clearing write's last bit %0.1f ns off its plan", late_ns));
+
+    reg_read(REG_STATUS, value);
+    check_word("STATUS after lane 0 held marked samples across its reset", 64'(value), 0, 64'h01);
+    check_loss_cause(16'h0020, 16'h0040, "lane 1 reset, then lane 0 reset while seeking", cause);
+    reg_write(REG_LOSS_CAUSE, cause);
+    wait_status(32'h01, 32'h01, 20.0, "realignment after the held markers", ok);
   endtask
 
   // Lose alignment in folds
@@ -2155,6 +2272,7 @@ module xcorr_tb;
       "dark_channel": begin
         case_prologue(0.0, 0.0, 0.0, 0.0);
         test_dark_channel();
+        test_saturation();
       end
       "resets": test_resets();
       "loss_in_fold": test_loss_in_fold();

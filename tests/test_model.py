@@ -423,6 +423,44 @@ def test_dark_channel_results():
     assert first.words[4][model.WORD_STATUS] >> 36 & 1
 
 
+def test_saturation_case_reaches_every_limit(monkeypatch):
+    values = {"y": [], "z": []}
+    baseline_update = model.Baseline.update
+    interpolate = model.interpolate
+
+    # Record each output before it saturates
+    def record_baseline(baseline, sample, dither):
+        values["y"].append((sample * 2**16 - baseline.mean + (dither & 0xFFFF)) >> 16)
+        return baseline_update(baseline, sample, dither)
+
+    def record_interpolate(taps, phase, dither):
+        total = sum(weight * tap for weight, tap in zip(model.COEFFICIENTS[phase], taps))
+        values["z"].append((phase, (total + (dither >> 23)) >> 9))
+        return interpolate(taps, phase, dither)
+
+    monkeypatch.setattr(model.Baseline, "update", record_baseline)
+    monkeypatch.setattr(model, "interpolate", record_interpolate)
+    case = make_cases.saturation()
+    settings = model.Settings(lags=make_cases.LAGS, baseline_shift=case.baseline_shift,
+                              frame_length=case.frame_length, applies=list(case.applies))
+    result = model.XcorrModel(settings).run(case.lanes)
+    assert [frame.end for frame in result.frames] == ["normal"]
+
+    # Four values per step, in channel order; the run starts 1,056 steps after the apply
+    running_y = values["y"][4 * 1056:]
+    for channel, phase in ((0, 8), (1, 12)):
+        assert sum(value < -128 for value in running_y[channel::4]) > 100
+        assert sum(value < -32 and value_phase == phase for value_phase, value in values["z"][channel::4]) > 100
+
+    # Channel 2 reaches -2**46 and is held at the lower rate limit, channel 3 is held at the upper one
+    assert result.models[2].rate == -model.V_LIMIT
+    assert result.models[3].rate == model.V_LIMIT
+    first = model.DelayModel()
+    first.load(*case.applies[0].models[2])
+    assert first.rate + 2 * first.acceleration == -2**46
+    assert [result.models[channel].phase for channel in range(model.CHANNELS)] == [8, 12, 4, 7]
+
+
 # Generated cases
 
 @pytest.mark.parametrize("builder", make_cases.CASE_BUILDERS, ids=lambda builder: builder.__name__)
@@ -436,7 +474,8 @@ def test_committed_case_matches_generator(builder):
     assert (folder / "lanes.hex").read_text() == lanes
     assert (folder / "frames.txt").read_text() == frames
     assert (folder / "latency.txt").read_text() == latency
-    assert (folder / "settings.txt").read_text() == make_cases.settings_text(case, len(listed))
+    delays = make_cases.delay_now_values(case, result)
+    assert (folder / "settings.txt").read_text() == make_cases.settings_text(case, len(listed), delays)
 
 
 def test_lane_packing_round_trip():
