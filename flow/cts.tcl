@@ -16,22 +16,59 @@ keep_lane_delays
 # Clone clock inverters next to their registers
 repair_clock_inverters
 
-# Build the trees
+# Detach the SRAM clock pins
+source [file dirname [info script]]/clock_balance.tcl
+set core_root [pad_output_net core_clk]
+set sram_pins [detach_sram_clocks $core_root]
+
+# Build the lane trees
 # The kit's fanout limit of 8 binds clock nets too, so a leaf cluster holds at
-# most 8 sinks. The root buffer drives the trunk from the pad to the middle of
-# the sinks, buffered every 100 um.
+# most 8 sinks. Long-wire repair is left to the core tree's run, since here
+# it would buffer the core pad's net and the core tree would then be skipped
+# (CTS-0105).
 set start [clock seconds]
-clock_tree_synthesis \
-  -root_buf sg13g2_buf_16 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable \
+set lane_roots {}
+foreach lane {0 1 2 3} {
+  lappend lane_roots [[pad_output_net lane${lane}_clk] getName]
+}
+set tree_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable}
+clock_tree_synthesis {*}$tree_options \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-  -balance_levels \
-  -repair_clock_nets
+  -clk_nets [join $lane_roots " "]
+
+# Build the core tree
+# Buffers on the core tree stand 300 um apart. A buffer of the kit takes
+# about 0.12 ns at the slow corner whatever it drives up to that length, so
+# closer buffers only add insertion delay. The first run leaves its wire unit
+# set, which stops a second run (CTS-0065), and a second run crashes placing
+# dummy loads, so the core tree is built without them. Every gated net is
+# named, since a net that is left out gets no tree.
+set core_nets [list [$core_root getName]]
+foreach net [gated_clock_nets $core_root] {
+  lappend core_nets [$net getName]
+}
+cts::reset_wire_segment_distance_unit
+cts::reset_branching_point_buffers_distance
+clock_tree_synthesis {*}$tree_options \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers 300 \
+  -dont_use_dummy_load \
+  -repair_clock_nets \
+  -clk_nets [join $core_nets " "]
 global_connect
-puts "cts: tree took [expr {[clock seconds] - $start}] s"
+puts "cts: trees took [expr {[clock seconds] - $start}] s"
+
+# Balance the core tree
+set start [clock seconds]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -placement
+balance_core_clock $core_root $sram_pins 0.05
+global_connect
+puts "cts: balancing took [expr {[clock seconds] - $start}] s"
 
 # Legalize the tree buffers
 detailed_placement
@@ -39,7 +76,6 @@ detailed_placement
 # Time with the built trees
 # The scan enable is left free in this session, so that the shift paths
 # from each flop to the next one's scan input are repaired for hold as well.
-set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
@@ -77,21 +113,19 @@ report_tns -max -digits 3
 report_tns -min -digits 3
 
 # Report the trees
-# Pin arrivals are the latest over both corners. The SRAMs' BIST clock pins
-# are tied off and have no arrival.
+# The SRAMs' BIST clock pins are tied off and have no arrival.
 foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
-  set latencies {}
+  set pins {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "direction == input && is_clock"] {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend latencies $arrival
+      lappend pins [sta::sta_to_db_pin $pin]
     }
   }
-  set low [tcl::mathfunc::min {*}$latencies]
-  set high [tcl::mathfunc::max {*}$latencies]
-  puts [format "cts: %s: %d clock pins, insertion %.3f to %.3f ns, skew %.3f ns" \
-    $clock [llength $latencies] $low $high [expr {$high - $low}]]
+  report_arrivals $clock $pins
 }
+report_core_groups $core_root
+report_clock_nets
 
 # Report lane capture windows
 source [file dirname [info script]]/lanes.tcl
