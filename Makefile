@@ -19,7 +19,9 @@ CORE_PERIOD_NS := 8.51
 
 # Floorplan
 CORE_UTILIZATION := 0.52
-CORE_SIDE ?=
+# Fixed at RTL freeze: 52% of the frozen scan netlist, rounded to the 30.24 um
+# grid (51.28%, make check-outline)
+CORE_SIDE ?= 2086.56
 MACRO_HALO := 20
 CHANNEL_LIMIT := 150
 
@@ -42,16 +44,16 @@ export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION C
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco ci-place check-floorplan clean FORCE
-all: route
+.PHONY: all synth floorplan pdn place cts route eco ci-place check-floorplan check-outline clean FORCE
+all: eco
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/final.odb
-eco: $(BUILD)/eco.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
 
 $(LOGS):
 	mkdir -p $@
@@ -77,13 +79,13 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE | $(LOGS)
 	$(call inputs,flow/place.tcl flow/scan_stitch.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
-	$(call inputs,flow/cts.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/cts.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
-	$(call inputs,flow/route.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/route.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
-$(BUILD)/eco.inputs: $(BUILD)/final.odb FORCE | $(LOGS)
-	$(call inputs,flow/eco.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+$(BUILD)/eco.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
+	$(call inputs,flow/eco.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 # Run a stage with its log and time
 define run_stage
@@ -111,10 +113,10 @@ $(BUILD)/place.odb: $(BUILD)/place.inputs
 $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/route.inputs
+$(BUILD)/routed.odb: $(BUILD)/route.inputs
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+$(BUILD)/final.odb: $(BUILD)/eco.inputs
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # Run through global placement and check
@@ -124,6 +126,10 @@ ci-place: $(BUILD)/place.inputs
 
 check-floorplan: $(BUILD)/place.odb
 	python3 scripts/check_floorplan.py --scan --odb $<
+
+# Cells and macros of the scan netlist over the frozen core
+check-outline: $(BUILD)/floorplan.odb
+	python3 scripts/utilization.py --floorplan --odb $< --target $(CORE_UTILIZATION) --tolerance 0.01
 
 clean:
 	rm -rf $(BUILD)

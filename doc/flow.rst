@@ -18,8 +18,8 @@ floorplan   ``flow/floorplan.tcl``  ``floorplan.odb``, ``floorplan.sdc``
 power grid  ``flow/pdn.tcl``        ``pdn.odb``, ``pdn.sdc``
 placement   ``flow/place.tcl``      ``place.odb``, ``place.sdc``, ``place.def``, ``scan_chains.txt``
 clock tree  ``flow/cts.tcl``        ``cts.odb``, ``cts.sdc``
-routing     ``flow/route.tcl``      ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
-ECO         ``flow/eco.tcl``        ``eco.odb``, ``eco.def``, ``eco.sdc``, ``eco.v``
+routing     ``flow/route.tcl``      ``routed.odb``, ``global_route.odb``
+ECO         ``flow/eco.tcl``        ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
 ==========  ======================  ================================================================
 
 Synthesis reads every file in ``rtl/`` with ``read_slang``, flattens the
@@ -78,33 +78,64 @@ delay cell. The spread is therefore given twice: over the arcs that the gate
 takes (rise through the delay cell, fall through the direct input) and over
 the timer's worst arcs.
 
-Global placement is not timing driven. With ``-timing_driven`` its
-rebuffering stops on a lane reset net (RSZ-2008, wire step options empty),
-so timing is left to the repair that follows. The lane fences are made after
-global placement, because global placement diverges on them (GPL-0304).
+Global placement is timing driven and keeps the buffers and sizes that its
+virtual repair chooses. On the same netlist it left a setup slack of
+-0.108 ns after placement repair, against -0.377 ns without it (run P8). The
+lane fences are made after global placement, because global placement
+diverges on them (GPL-0304).
 
-The clock tree stage builds every clock's tree with the tree builder, with
+The clock tree stage builds the four lane trees with the tree builder, with
 leaf clusters of at most 8 sinks (the kit's fanout limit binds clock nets
-too), a root buffer that drives the trunk from the pad to the middle of the
-sinks, and a buffer every 100 um. It then reads the constraints again with
-``clock_tree_built`` set, so that clocks are propagated and port delays follow
-the tree, and repairs setup and then hold at both corners, with a hold margin
-of 0.03 ns. In this session ``scan_en`` is left free, so that the shift paths
-from each flop to the next one's scan input are repaired for hold too. It
-reports insertion and skew for each clock and the lane windows again.
+too) and a buffer every 100 um. The ``core_clk`` tree is built in a second run
+with buffers 300 um apart, because a kit buffer takes about 0.12 ns at the
+slow corner whatever it drives up to that length, and with every net behind a
+clock gate named, since a gated net left out gets no tree. The SRAM clock pins
+are detached first: the tree builder gives macros a shallow tree of their own,
+which clocked the SRAMs about 1.2 ns ahead of the registers (run R3).
+``flow/clock_balance.tcl`` then balances the tree at the slow corner. It
+splits clock nets over fanout 8, evens out the leaves, measures each clock
+gate's own latency, and feeds every gate and SRAM pin from the trunk or the
+register tree through a hub and a tail of buffers sized so that each group's
+arrivals centre within 0.05 ns of the registers'. The stage then reads the
+constraints again with ``clock_tree_built`` set, so that clocks are
+propagated and port delays follow the tree, and repairs setup and then hold at
+both corners, with a hold margin of 0.03 ns. In this session ``scan_en`` is
+left free, so that the shift paths from each flop to the next one's scan input
+are repaired for hold too. It reports insertion and skew for each clock and
+each gated group, the largest clock fanout and clock pin slew, and the lane
+windows again.
 
 The routing stage routes globally with a reserve of 55% on Metal2, 45% on
-Metal3 and 15% on Metal4 and Metal5, repairs antennas with
-``sg13g2_antennanp`` diodes, fills the rows with ``sg13g2_fill_2`` and
-``sg13g2_fill_1`` before detailed routing (decap cells break rule M1.b), and
-routes in detail on Metal2 to Metal5. It writes ``final.odb``, ``final.def``,
-``final.sdc`` and ``final.v``, then extracts parasitics and reports slack at
-both corners.
+Metal3 and 15% on Metal4 and Metal5, and then repairs slew, capacitance, setup
+and hold again on the global routes. Placement estimates short nets at a
+fraction of their routed capacitance and long nets that detour round the
+SRAMs too short, so slack fell by about 1.8 ns from the clock tree to global
+routing before this repair (run R3). ``scan_en`` and ``test_mode`` are
+released for the electrical repair, as in placement, and ``scan_en`` stays
+free for hold. The changed nets are routed once after all repairs, because a
+timing repair on nets rerouted in between stopped on a net with disconnected
+segments (GRT-0267). The stage then repairs antennas with ``sg13g2_antennanp``
+diodes, fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` before
+detailed routing (decap cells break rule M1.b), and routes in detail on
+Metal2 to Metal5, and counts the nets that break the antenna rule. It writes
+``routed.odb``, then extracts parasitics and reports slack at both corners.
 
-The ECO stage reads ``final.odb``, extracts its parasitics, removes the fill,
-repairs slew, setup and hold with every placed cell locked so that only new
-and resized cells move, unroutes every net whose pins changed, and routes them
-again incrementally.
+Routed timing is read from extracted parasitics in the same way as the
+sign-off tool reads it: the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
+give nominal values, and the slow and fast corners take capacitance scaled
+by 1.12 and 0.88 (``extract_corners`` in ``flow/views.tcl``).
+
+The ECO stage reads ``routed.odb``, extracts its parasitics, removes the
+fill, and repairs slew, capacitance, setup and hold with every placed cell
+locked, so that only new and resized cells move. The changed nets are routed
+globally again, and then every signal wire is removed and routed in detail
+along the global routes, because rerouting only the changed nets left wires
+that the detailed router read as non-orthogonal (DRT-1010). Detailed routes
+run longer than global ones and break the antenna rule on some nets, so up to
+three rounds follow of fill removal, antenna repair, fill and incremental
+detailed routing, until ``check_antennas`` is clean. The stage writes
+``final.odb``, ``final.def``, ``final.sdc`` and ``final.v``. Every later step
+(views, GDS, sign-off) reads ``final.odb``.
 
 Scan chains
 -----------
@@ -133,8 +164,10 @@ target                      result
 ``make pdn``                power grid
 ``make place``              placed design, through detailed placement
 ``make cts``                clock trees, with setup and hold repair
-``make route``              routed, filled design (``final.odb``)
-``make eco``                timing ECO on the routed design (``eco.odb``)
+``make route``              routed, filled design (``routed.odb``)
+``make eco``                timing ECO on the routed design (``final.odb``)
+``make check-outline``      ``scripts/utilization.py`` on the floorplan's scan
+                            netlist, 52% within one point
 ``make ci-place``           global placement, scan stitching, the CI checks
                             below, legalization and the floorplan check
 ``make check-floorplan``    ``scripts/check_floorplan.py`` on the placed design
@@ -173,7 +206,7 @@ variable                  value             meaning
 ``RTL_FILES``             ``rtl/*.sv``      synthesis sources (overridable)
 ``CORE_PERIOD_NS``        8.51              mapping target for ABC
 ``CORE_UTILIZATION``      0.52              cells and macros over the core
-``CORE_SIDE``             empty             fixed core side in um, once the outline is frozen (overridable)
+``CORE_SIDE``             2086.56           core side in um, fixed at RTL freeze (overridable)
 ``MACRO_HALO``            20                um kept free of cells around each SRAM
 ``CHANNEL_LIMIT``         150               um, channels between SRAMs narrower than this get a soft blockage
 ``PLACE_DENSITY``         0.60              global placement target density
@@ -181,7 +214,7 @@ variable                  value             meaning
 ``MAX_ROUTING_LAYER``     Metal5            highest signal layer
 ``CTS_CLUSTER_SIZE``      8                 sinks per leaf cluster at most
 ``CTS_CLUSTER_DIAMETER``  60                um, largest leaf cluster
-``CTS_BUFFER_DISTANCE``   100               um between trunk buffers
+``CTS_BUFFER_DISTANCE``   100               um between buffers of the lane trees
 ``HOLD_MARGIN``           0.03              ns kept above zero hold slack
 ========================  ================  =================================================================
 
@@ -199,7 +232,8 @@ first site and row boundary at least 350 um from the die edge: 140 um of seal
 ring and bond pad, 180 um of pad, and about 30 um for the core ring. The die
 side is the core side plus 700 um, rounded to an even number of microns, so
 that each IO row holds whole 1 um IO sites and each edge has a whole-micron
-centre. Once the outline is frozen, set ``CORE_SIDE`` to keep it.
+centre. The outline is frozen with the RTL: ``CORE_SIDE`` is 2,086.56 um,
+51.28% of the frozen scan netlist, and the die is 2,786 um.
 
 Pad ring
 ~~~~~~~~

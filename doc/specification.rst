@@ -551,10 +551,11 @@ south  ``VDD``, ``IOVDD``, lane 2 centred, ``VSS``, ``IOVSS``
 Within each lane group the order is ``data[0]`` to ``data[3]``, ``clk``,
 ``data[4]`` to ``data[7]``, ``marker``, so the clock pad is the fifth of ten.
 The core side ``S`` is the square root of the scan netlist's cell and macro
-area over 0.52, rounded to a multiple of 30.24 um so that the core holds whole
-sites and rows. Scan flops take the cell area at ``LAGS = 6`` to about
-922,000 um², with 1,254,541 um² of SRAM, which gives ``S`` of about 2,046 um
-and a die about 700 um wider. The macros are placed by offsets from the core
+area over 0.52, rounded to the nearest multiple of 30.24 um so that the core
+holds whole sites and rows. The frozen RTL (see `RTL freeze`_) gives a scan
+netlist of 978,125 um² of cells with 1,254,541 um² of SRAM, an exact side of
+2,072.1 um and so ``S`` = 2,086.56 um, which holds 51.28% of the core. The die
+is 2,786 um square. The macros are placed by offsets from the core
 edges, valid for any core side ``S`` from 1,880 to 2,100 um (every gap between
 macros grows with ``S``):
 
@@ -578,6 +579,18 @@ grid is a TopMetal1 and TopMetal2 core ring joined to the supply pads,
 TopMetal1 stripes running vertically and TopMetal2 horizontally, Metal1 rails,
 and Metal5 straps across each SRAM's Metal4 supply pins. TopMetal2 lines wider
 than 5 um that run beside another for over 50 um stand 5 um apart (rule TM2.bR).
+
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at its state of commit ``e537280``, the last change to
+``rtl/``. The outline is fixed from it: core side 2,086.56 um and die
+2,786 um, set as ``CORE_SIDE`` in the Makefile. ``make check-outline``
+measures the cells and macros of the scan netlist over the core inside the pad
+ring with ``scripts/utilization.py`` and holds them to 52% within one point
+(51.28%). A later RTL change needs a reason from a report, a review finding or
+a failing test, and is listed here with that reason. None has been made.
 
 Scan
 ----

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/views.tcl
 set build $::env(BUILD)
-read_db $build/final.odb
+read_db $build/routed.odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -17,23 +17,22 @@ source [file dirname [info script]]/lane_delays.tcl
 keep_lane_delays
 
 # Time the routed layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
-    puts [format "eco: %s at %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $label $corner $setup $hold]
-  }
-  report_tns -max -digits 3
-  report_tns -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-report_slack before
+extract_corners $build/eco_before
+report_corner_slack eco before
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow
 
-# Note every cell's master and place
+# Note every cell's master, place and connections
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Repair slew, setup and hold
@@ -45,53 +44,94 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+
+# Legalize new and resized cells
+# A cell that repair resized keeps its place but may now overlap a locked
+# neighbour, so it is unlocked to move into free space.
+set resized 0
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "eco: $resized resized cells unlocked"
 detailed_placement
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 global_connect
 
-# Unroute every net whose pins changed
+# Count the nets whose pins changed
+# A cell counts as changed when its master, place or any pin's net differs,
+# which also catches the pins that timing repair swapped.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
+  set state [cell_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach net_name [lindex $state 2] {
+    if {$net_name ne ""} { dict set touched $net_name 1 }
   }
 }
-dict for {name net} $touched {
+
+# Route the changed nets globally
+global_route -end_incremental
+
+# Unroute every signal net
+# Rerouting only the changed nets left wires that the detailed router read
+# as non-orthogonal (DRT-1010) on nets that no cell change explains, so every
+# signal wire is removed and routed again along the kept global routes.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
+puts "eco: [dict size $touched] nets changed, $unrouted nets unrouted"
 
-# Route the changes
-global_route -end_incremental
+# Route again
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-check_antennas
+
+# Repair antennas on the new routes
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+}
 
 # Save
-write_db $build/eco.odb
-write_def $build/eco.def
-write_sdc $build/eco.sdc
-write_verilog $build/eco.v
+write_db $build/final.odb
+write_def $build/final.def
+write_sdc $build/final.sdc
+write_verilog $build/final.v
 
 # Time the result
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_slack after
+extract_corners $build/eco_after
+report_corner_slack eco after
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow
+source [file dirname [info script]]/lanes.tcl

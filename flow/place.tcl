@@ -87,11 +87,11 @@ if {$captures != 36} {
 }
 
 # Global placement
-# Timing-driven global placement stops in its rebuffering on a lane reset net
-# (RSZ-2008, wire step options empty), so placement is wirelength and
-# routability driven and timing is repaired after it.
+# Placement is timing driven. It pulls the cells of critical nets together,
+# which left 0.108 ns of setup slack to repair after placement against 0.377
+# without it (run P8).
 set start [clock seconds]
-global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
 # Fence each lane's write side beside its clock pad
@@ -234,13 +234,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair electrical limits and setup timing
-# The functional constraints hold scan_en at 0, and repair leaves a constant
-# net alone. Release it for the electrical repair, so that its 8,700 scan
-# enable pins get a buffer tree.
+# The functional constraints hold scan_en and test_mode at 0, and repair
+# leaves a net that case analysis holds constant alone. Release both for the
+# electrical repair, so that the 8,700 scan enable pins get a buffer tree and
+# the reset nets behind the test-mode bypass are buffered for shift mode too.
 set start [clock seconds]
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0
 remove_buffer_chains
 global_connect

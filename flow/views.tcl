@@ -85,3 +85,43 @@ proc remove_buffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# Extract the routed layout for both corners
+# The kit's rules are nominal. Capacitance is scaled by 1.12 for the slow
+# corner and 0.88 for the fast one, the maximum and minimum RC corners, by
+# rewriting the SPEF's capacitance unit, and each corner reads its own copy.
+proc extract_corners {prefix} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $prefix.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set in [open $prefix.spef]
+    set out [open $prefix\_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [string match {\*C_UNIT *} $line]} {
+        lassign $line keyword value unit
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "extract_corners: no C_UNIT line in $prefix.spef"
+    }
+    read_spef -corner $corner $prefix\_$corner.spef
+  }
+}
+
+# Report worst slack and totals at both corners
+proc report_corner_slack {stage label} {
+  foreach corner {slow fast} {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
+    puts [format "%s: %s at %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $label $corner $setup $hold]
+  }
+  report_tns -max -digits 3
+  report_tns -min -digits 3
+}

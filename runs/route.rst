@@ -44,3 +44,82 @@ The routed database carries the setup miss of the tree and global route
 Not done: the ECO stage, the clock and lane reports on the routed layout with
 extracted parasitics, the full sign-off run (DRC, LVS, IR drop, timing with
 extraction) and ``make signoff``.
+
+First full sign-off run
+-----------------------
+
+S0 ran ``signoff run signoff/xcorr_chip.toml`` on the routed database of R3
+(commit ``eb856d5``) with the configuration of that commit. These checks
+passed: lock, design, size, bench, placement, equiv, coverage, parasitics,
+grid, corners, constrained, exceptions, sdc, macros, gatesim, power, routing,
+mutants, ir and lvs (27 of 27 items, in 1,959 s). These failed::
+
+    FAIL  structure    4 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
+    FAIL  crossings    12543 crossings with no [[crossing]] entry
+    FAIL  antenna      104 nets break an antenna rule
+    FAIL  electrical   slew/func/slow_1p08V_125C: 972 pins over; worst ... 9.392 ns (at most 2.507)
+    FAIL  slack        setup/func/slow_1p08V_125C: -6.0373 ns; 1238 of 18266 endpoints miss
+                       hold/func/slow_1p08V_125C: -0.33231 ns; hold/shift/slow_1p08V_125C: -1.6814 ns
+                       recovery/func/slow_1p08V_125C: -0.62697 ns
+    FAIL  clocks       slew/func/typ_1p20V_25C: 200.16 ps (at most 150); 8 of 8816 pins over
+    FAIL  rtl          748 of 8800 registers' next states differ from the RTL
+
+The kit's main DRC rules and four of its six extra rule sets finished without
+a marker; the extra front-end and latch-up sets ran flat on one thread and had
+not finished after two hours. Each failure was traced to a cause:
+
+=============  ==================================================================  ===========================
+check          cause                                                               fix
+=============  ==================================================================  ===========================
+structure      the scan lockup latches were not listed                             ``[[allow]]`` entry
+crossings      the lane FIFO crossings were not listed                             ``[[crossing]]`` entries
+rtl            synthesis merged equal registers, re-encoded the SPI state and      ``flow/synth.tcl`` keeps and
+               named flops after combinational nets                                names every register
+slack (shift)  functional D captures across clocks were timed for hold in shift    hold released on them in
+                                                                                   ``constraints/shift.sdc``
+antenna        detailed routes broke the rule again after the global-route repair  antenna rounds after
+                                                                                   detailed routing
+electrical,    no repair after placement saw routed parasitics: placement          repair at global route and
+slack (func)   estimates short nets at a third of their global-route capacitance,  an ECO stage on extracted
+               and some nets detour round the SRAMs (``end_status[29]``: 4.6 mm    parasitics
+               routed for a 1.2 mm bounding box)
+clocks         the first clock tree                                                own tree balancing
+=============  ==================================================================  ===========================
+
+With the new entries, structure (7/7) and crossings (6/6) pass on the routed
+netlist, and with the shift-mode exception sdc, exceptions and constrained
+still pass while shift hold rises from -1.68 ns to -0.33 ns, an SRAM address
+pin that func mode shares.
+
+Repair at global route (R4)
+---------------------------
+
+R4 reran the placement and clock tree of R3 (with the same slack, -0.377 and
+-0.541 ns) and then the new routing stage, which repairs slew, capacitance, setup and hold on the global routes and then
+repairs antennas on the detailed routes. An ORFS-style sequence that rerouted
+incrementally between electrical and timing repair stopped in the timing
+repair on a net with disconnected segments (GRT-0267), so all repairs now run
+before one incremental reroute.
+
+==========================================  ===========  ===========  ===========
+point                                       setup slow   hold slow    hold fast
+==========================================  ===========  ===========  ===========
+global routes, before repair                -2.302       -0.595       -0.777
+global routes, after repair (975 s)         -1.938       +0.120       -0.070
+routed and extracted                        -3.531       -0.076       -0.087
+==========================================  ===========  ===========  ===========
+
+Detailed routing converged to 0 violations in 1,113 s. Check_antennas then
+found 109 nets, and two rounds of diode repair and incremental routing (438 s
+and 406 s) took them to 0. Extracted, the worst path runs through nets that
+repair at global route had judged short: an ``o21ai_1`` in the normalizer
+drives 1,188 um of routed wire (bounding box 669 um) with a slew of 4.2 ns.
+The total routed length (5.46 m) is below the global router's (6.70 m), so the
+detours are confined to some nets.
+
+The ECO stage on R4's routed database stopped twice before it worked:
+resized cells that stayed locked overlapped their neighbours (DPL-0033), and
+after that the detailed router found non-orthogonal wires (DRT-1010) on nets
+that pin swaps and other repairs had changed. Resized cells are now unlocked
+for legalization, and the ECO removes every signal wire and routes again
+along the kept global routes.

@@ -57,10 +57,12 @@ def measure(odb_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold the final layout's core utilization to its target.")
+    parser = argparse.ArgumentParser(description="Hold a layout's core utilization to its target.")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--target", type=float, default=0.52)
     parser.add_argument("--tolerance", type=float, default=0.03, help="allowed distance from the target, as a fraction")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="measure a floorplan, whose cells are not placed yet")
     settings = parser.parse_args()
 
     # Read the database
@@ -89,7 +91,7 @@ def main():
           f"{data['macro_area']:.0f} um2, {data['left_out']} fill and decap cells left out")
     print(f"utilization: {100 * utilization:.2f}% against {100 * settings.target:.0f}% +/- {100 * settings.tolerance:.0f} points")
     misses = []
-    if data["unplaced"]:
+    if data["unplaced"] and not settings.floorplan:
         misses.append(f"{data['unplaced']} instances are not placed")
     if abs(utilization - settings.target) > settings.tolerance:
         misses.append(f"utilization {100 * utilization:.2f}% is outside {100 * (settings.target - settings.tolerance):.0f}% "
