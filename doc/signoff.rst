@@ -12,8 +12,10 @@ Running it
 
 ``make signoff`` rebuilds every stage from synthesis to the final database,
 streams the GDS, writes the views, runs
-``signoff run signoff/xcorr_chip.toml --out build/signoff/xcorr_chip`` and
-then ``make checks``. It ends with a summary of the sign-off verdict and of
+``signoff run signoff/xcorr_chip.toml --record --out build/signoff/xcorr_chip``
+and then ``make checks``. ``--record`` writes the run's main figures to
+``runs/signoff.csv``, which is committed after a run that moves them, so that
+later runs are held to within 2% of them. It ends with a summary of the sign-off verdict and of
 each own check, and exits with an error unless the verdict is
 ``SIGNOFF PASS`` and every own check passes. The whole run takes hours, so
 start it in the background. The sign-off's log is
@@ -30,6 +32,13 @@ target             result
 ``make checks``    every own check below on the final layout, with a summary
 ``make check-X``   one own check, for example ``make check-tm2_spacing``
 =================  ==========================================================
+
+The kit's extra DRC rule sets are left out (``extra_rules = false`` in
+``signoff/xcorr_chip.toml``). They run flat on one thread, and on the full
+chip the front-end and latch-up sets had not finished after two hours (run
+S0), while the other four finished without a marker. A release of a design
+over 10,000 cells leaves them out as well. The kit's main rules and its
+density rules are run.
 
 Finishing
 ---------

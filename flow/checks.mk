@@ -54,12 +54,14 @@ check-xstate_final: $(VIEWS)/xcorr_chip.v
 	scripts/xstate_check.sh $< $(CHECKS)/xstate_final
 
 # Build everything, then run the sign-off and the own checks
+# The sign-off run records its main figures in runs/signoff.csv, which is
+# committed after a run that moves them.
 signoff:
 	@start=$$(date +%s); \
 	$(SUBMAKE) $(BUILD)/synth.v finish views || { echo "signoff: the build failed"; exit 1; }; \
 	echo "signoff: running the sign-off into $(SIGNOFF_OUT)"; \
 	mkdir -p $(LOGS); \
-	signoff run signoff/xcorr_chip.toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
+	signoff run signoff/xcorr_chip.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	signoff_status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
 	$(SUBMAKE) checks; \

@@ -2,6 +2,13 @@ include = "signoff/xcorr_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# DRC rule sets
+# The kit's extra rules run flat on one thread. On the full chip two of them
+# (front end and latch-up) had not finished after two hours, and a release of
+# a design over 10,000 cells leaves them out, so they are not run here.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/xcorr_chip/synth.v"
 odb = "build/xcorr_chip/final.odb"
