@@ -86,6 +86,16 @@ if {$captures != 36} {
   error "place: placed $captures lane capture registers, expected 36"
 }
 
+# Keep the lane delay cells as drawn
+# Repair, including the virtual repair of timing-driven global placement,
+# would otherwise remove, resize or buffer the cells that match the lane
+# clock spine.
+foreach inst [$block getInsts] {
+  if {[string match *.u_delay.u_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Global placement
 # Placement is timing driven. It pulls the cells of critical nets together,
 # which left 0.108 ns of setup slack to repair after placement against 0.377
@@ -222,15 +232,6 @@ if {$stop_after eq "global"} {
   detailed_placement
   write_db $build/global.odb
   exit
-}
-
-# Keep the lane delay cells as drawn
-# Repair would otherwise resize or buffer the cells that match the lane
-# clock spine.
-foreach inst [$block getInsts] {
-  if {[string match *.u_delay.u_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
 }
 
 # Repair electrical limits and setup timing
