@@ -12,7 +12,7 @@ set domain_of {}
 foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
   foreach register [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $register]
-    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
     if {[dict exists $domain_of [$inst getName]]} {
       error "scan: [$inst getName] is clocked by two clocks"
     }
@@ -21,7 +21,7 @@ foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
 }
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
   if {![dict exists $domain_of [$inst getName]]} {
     error "scan: [$inst getName] has no clock"
   }
@@ -72,7 +72,7 @@ foreach flop $flops {
   set followers {}
   foreach iterm [through_inverters [[$flop findITerm Q] getNet] forward] {
     set load [$iterm getInst]
-    if {[[$load getMaster] getName] eq "sg13g2_sdfrbpq_1" && [[$iterm getMTerm] getName] eq "D"} {
+    if {[string match sg13g2_sdfrbpq_* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
       lappend followers $load
     }
   }
