@@ -86,6 +86,13 @@ report_worst_slack -min -digits 3
 set start [clock seconds]
 repair_timing -setup -setup_margin 0.0
 remove_buffer_chains
+
+# Delay the lane captures equally
+# Two delay cells ahead of every capture register meet hold at the fast
+# corner, so that hold repair no longer gives some bits one cell and others two.
+pad_lane_captures 2
+
+# Repair hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 global_connect
 puts "cts: repair took [expr {[clock seconds] - $start}] s"

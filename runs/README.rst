@@ -25,7 +25,17 @@ P7      interpolator weights registered             place          -0.377    -0.
 R3      P7 through the clock tree                   clock tree     -0.541    -1.641     +0.020     —         —      —
 R3      P7, global route and antenna repair         global route   -2.624    -296.8     -0.559     0         —      —
 R3      P7, detailed route (977 s)                  routed         -2.624    -296.8     -0.559     0         0      —
+S0      full sign-off run on R3                     sign-off       -6.037    —          -0.332     —         —      —
+R4      repair at global route (975 s)              global route   -1.938    —          -0.070     0         —      —
+R4      detailed route, extracted                   routed         -3.531    -361.9     -0.087     0         0      —
+R4      ECO on extracted parasitics, full reroute   routed         -2.798    -195.5     -0.206     0         0      —
+P8      timing-driven global placement              place          -0.108    -0.108     -0.659     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
+
+S0 is the sign-off tool's own timing of R3's routed layout with extracted
+parasitics. R4 and later runs time routed layouts with the same extraction
+(``extract_corners`` in ``flow/views.tcl``), so their routed figures are
+comparable with S0 and not with R3's.
 
 The slack of R2 and R3 at global route is that of global routes with a
 propagated clock tree whose ``core_clk`` skew was 1.48 ns

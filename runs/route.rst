@@ -122,4 +122,60 @@ resized cells that stayed locked overlapped their neighbours (DPL-0033), and
 after that the detailed router found non-orthogonal wires (DRT-1010) on nets
 that pin swaps and other repairs had changed. Resized cells are now unlocked
 for legalization, and the ECO removes every signal wire and routes again
-along the kept global routes.
+along the kept global routes (removing them before the incremental global
+route stopped it with GRT-0232, so the changed nets are routed globally
+first). The third attempt ran through:
+
+==========================================  ===========  ===========  ===========
+point                                       setup slow   hold slow    hold fast
+==========================================  ===========  ===========  ===========
+routed (R4), extracted                      -3.531       -0.076       -0.087
+after the ECO, extracted                    -2.798       -0.206       -0.161
+==========================================  ===========  ===========  ===========
+
+Setup TNS fell from -361.9 to -195.5 ns. Buffering failed on routed nets
+(RSZ-0075, no estimated parasitics), so setup was repaired by 234 resizes and
+104 pin swaps; repair_design inserted 98 buffers and hold repair 41. The full
+detailed reroute converged to 0 violations, and antenna repair took 33 nets to
+0 in two rounds. Hold is worse after the ECO than before it, because the
+hold repair was judged on the old routes and every net was routed again.
+
+P8, timing-driven global placement
+----------------------------------
+
+P8 placed the R4 netlist with timing-driven global placement. After placement
+repair, setup slack at slow was -0.108 ns (TNS -0.108 ns) against -0.377 ns
+(TNS -0.611 ns) for P7, and global placement took 201 s against 75 s. Its
+virtual repair removed the lane's rise-only delay cells, which were marked
+dont_touch only after global placement, so P8's lane report stopped and its
+lane figures are missing. The cells are now marked before global placement.
+
+C1, equal delays on the lane captures
+-------------------------------------
+
+On every tree so far, hold repair gave each lane bit one or two
+``sg13g2_dlygate4sd3_1`` cells (about 0.6 ns each at the slow corner), which
+spread the bits of a lane by that much. Lane 1 of R4, routed::
+
+    lane1_data[4] rise 8.098  IOPadIn buf_2 dlygate4sd3_1 and2_1 dlygate4sd3_1
+    lane1_data[3] rise 8.728  IOPadIn buf_2 dlygate4sd3_1 and2_1 dlygate4sd3_1 dlygate4sd3_1
+
+C1 reran the clock tree stage on the placement of R5 with two delay cells
+ahead of every capture register, kept from repair (``pad_lane_captures`` in
+``flow/lane_delays.tcl``), before hold repair. At the tree stage:
+
+==============================  =================  =================
+lane figure (ns)                R5 tree            C1
+==============================  =================  =================
+spread, gate arcs, slow         0.289 to 0.884     0.288 to 0.348
+spread, gate arcs, fast         0.308 to 0.557     0.300 to 0.323
+spread, timer's arcs, slow      0.953 to 1.577     0.974 to 1.072
+spread, timer's arcs, fast      0.586 to 0.846     0.587 to 0.626
+setup slack, slow               0.522 to 1.125     0.403 to 0.486
+hold slack, fast                0.034 to 0.054     0.237 to 0.277
+==============================  =================  =================
+
+Core setup and hold were unchanged (-0.514 ns against -0.513 ns). The
+timer's arcs still time a fall through the delay cell of each rise-only AND,
+which the gate does not take, so that measure stays near 1 ns at the slow
+corner. The change came after R5 had started, so R5 does not carry it.
