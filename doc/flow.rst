@@ -98,8 +98,11 @@ gate's own latency, and feeds every gate and SRAM pin from the trunk or the
 register tree through a hub and a tail of buffers sized so that each group's
 arrivals centre within 0.05 ns of the registers'. The stage then reads the
 constraints again with ``clock_tree_built`` set, so that clocks are
-propagated and port delays follow the tree, and repairs setup and then hold at
-both corners, with a hold margin of 0.03 ns. In this session ``scan_en`` is
+propagated and port delays follow the tree, and repairs setup at both
+corners. Before hold repair, two ``sg13g2_dlygate4sd3_1`` cells are put ahead
+of every lane capture register and kept from repair, because hold repair gave
+some bits one delay cell and others two, 0.6 ns apart at the slow corner (run
+C1). Hold is then repaired at both corners, with a hold margin of 0.03 ns. In this session ``scan_en`` is
 left free, so that the shift paths from each flop to the next one's scan input
 are repaired for hold too. It reports insertion and skew for each clock and
 each gated group, the largest clock fanout and clock pin slew, and the lane
