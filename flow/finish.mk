@@ -71,3 +71,10 @@ $(VIEWS)/xcorr_chip.def: $(BUILD)/views.inputs
 # Write each mode's constraints
 $(VIEWS)/xcorr_chip_%.sdc: $(BUILD)/views.inputs
 	$(call run_stage,views_$*,VIEW=$* ODB=$(BUILD)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/finish_views.tcl)
+
+# Draw the final GDS
+# The picture in the README is made by this target from the signed-off run.
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+.PHONY: picture
+picture: $(BUILD)/final.gds $(BUILD)/klayout/sg13g2.lyt
+	$(PYTHON_KLAYOUT) scripts/gds_picture.py $< $(BUILD)/klayout/sg13g2.lyp $(BUILD)/layout.png 1000
