@@ -30,7 +30,18 @@ R4      repair at global route (975 s)              global route   -1.938    —
 R4      detailed route, extracted                   routed         -3.531    -361.9     -0.087     0         0      —
 R4      ECO on extracted parasitics, full reroute   routed         -2.798    -195.5     -0.206     0         0      —
 P8      timing-driven global placement              place          -0.108    -0.108     -0.659     —         —      —
+R5      ``make signoff`` from a clean checkout:     place          -0.043    -0.130     -0.661     —         —      —
+        frozen RTL, named registers, 2,086.56 um
+        core, timing-driven placement
+R5      balanced clock tree                         clock tree     -0.514    -0.684     +0.004     —         —      —
+R5      repair at global route (677 s)              global route   -2.433    —          -0.058     0         —      —
+R5      detailed route, extracted                   routed         -2.261    -154.5     -0.041     0         0      —
+C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
+
+R5's -2.433 ns after repair at global route is a recovery path from
+``rst_n`` into lane 0's reset synchronizer, the worst over every path group;
+its routed figure (-2.261 ns) is that of ``core_clk``, in the normalizer.
 
 S0 is the sign-off tool's own timing of R3's routed layout with extracted
 parasitics. R4 and later runs time routed layouts with the same extraction

@@ -175,7 +175,7 @@ setup slack, slow               0.522 to 1.125     0.403 to 0.486
 hold slack, fast                0.034 to 0.054     0.237 to 0.277
 ==============================  =================  =================
 
-Core setup and hold were unchanged (-0.514 ns against -0.513 ns). The
+Core setup and hold were unchanged (setup -0.514 ns in both). The
 timer's arcs still time a fall through the delay cell of each rise-only AND,
 which the gate does not take, so that measure stays near 1 ns at the slow
 corner. The change came after R5 had started, so R5 does not carry it.
