@@ -124,6 +124,23 @@ while {[check_antennas] && $round < 3} {
   detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 }
 
+# Give nets names that no cell has
+# The clock balancing names some buffers and the nets they drive alike.
+# Yosys stops on such a Verilog netlist (a cell and a wire of one name), and
+# the parasitics of those nets were not matched, so each such net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new_name ${name}_net
+  for {set index 1} {[$block findNet $new_name] ne "NULL"} {incr index} {
+    set new_name ${name}_net$index
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "eco: $renamed nets renamed apart from cells"
+
 # Save
 write_db $build/final.odb
 write_def $build/final.def

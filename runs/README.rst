@@ -36,6 +36,7 @@ R5      ``make signoff`` from a clean checkout:     place          -0.043    -0.
 R5      balanced clock tree                         clock tree     -0.514    -0.684     +0.004     —         —      —
 R5      repair at global route (677 s)              global route   -2.433    —          -0.058     0         —      —
 R5      detailed route, extracted                   routed         -2.261    -154.5     -0.041     0         0      —
+R5      ECO, full reroute, extracted                routed         -1.278    -6.96      +0.017     0         0      —
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
