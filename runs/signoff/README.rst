@@ -31,3 +31,49 @@ The worst path of the routed layout before the ECO ran from the normalizer's
 bank select to its magnitude register through the six banks' read-valid
 signals, on nets of 0.24 to 0.30 pF driven by two-input gates (1.2 to 3.3 ns
 each), with 0.55 ns of clock skew against it.
+
+Sign-off
+--------
+
+The top-level ``make`` of R5 was stopped by mistake 38 minutes into its
+sign-off run, while DRC and LVS were going on. The sign-off process itself
+ran to its end (``report.txt``), and ``make checks`` was then run by hand in
+the same checkout (``checks.txt``). ``make signoff`` was started again in that
+checkout, with every stage up to date, to run the sign-off and the checks to
+the end in one command. The verdict of the first sign-off run::
+
+    SIGNOFF FAIL xcorr_chip (not signed off): 16 passed; failed: gatesim,
+    equiv, rtl, structure, crossings, antenna, power, ir, drc, parasitics,
+    slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+Lock, design, size, bench (19 of 19), coverage, placement, corners, grid,
+constrained, exceptions, sdc, routing, mutants, macros, LVS (27 of 27 items)
+and goals passed. Seven checks stopped, and the own scan shift and four-state
+checks could not compile the final netlist, for one cause: the clock
+balancing had given 358 nets the names of the buffers that drive them, and
+Yosys and Verilator reject a netlist in which a cell and a wire share a name
+(``clkdelay_1_1``). The same nets, 269 of them loaded, had no parasitics.
+The ECO stage now renames such nets before it writes ``final.odb`` (commit
+``6f5b289``, after R5).
+
+The checks that ran and failed:
+
+============  ==================================================================
+check         R5
+============  ==================================================================
+slack         setup -1.278 ns at slow on 28 of 18,556 endpoints; removal in shift
+              mode -0.669 ns from ``rst_n`` to lane 3's FIFO read pointer
+electrical    slew up to 5.05 ns on 120 pins at slow (the banks' read select),
+              capacitance over the limit on 130 pins, ``spi_miso`` 10.25 pF
+clocks        clock pin slew 197.9 ps at typical on 6 of 8,961 pins (limit 150)
+antenna       one net at a ratio of 202.61 (limit 200)
+drc           metal density: M2.j, M2Fil.h and M3Fil.h in 11 windows, M4Fil.h in
+              one; no other marker of the main rules
+============  ==================================================================
+
+The own checks: ``clock_report`` failed on ``core_clk`` skew (0.796 ns at slow
+against 0.6) and on the lane bit spread at both corners; ``tm2_spacing``,
+``utilization`` (54.91%) and ``xstate_synth`` passed. ``runs/signoff.csv``
+holds the figures that this run recorded (written by ``signoff run
+--record``), against which later runs are held.

@@ -11,45 +11,62 @@ pair's channel means at each frame end, and are read over SPI. The chip is
 hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 46,000
 cells before scan.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/signoff/layout.png)
 
-**Status: not signed off.** The RTL, testbench, reference model, constraints
-and the flow through placement are in place, placement meets its timing
-target, and the functional sign-off groups pass. The first clock tree and
-routing ran, but clock skew and routed timing miss, and the full sign-off run
-has not completed; see [Open items](#open-items).
+**Status: not signed off.** `make signoff` ran from a clean checkout
+through synthesis, placement, clock trees, routing, the ECO, the GDS and the
+hand-off views (run R5, commit `ae2d674`, 1 h 40 min to the sign-off run).
+The sign-off run found routed setup at -1.28 ns on 28 endpoints and density,
+electrical and clock-slew misses, and seven of its checks, and two own
+checks, could not read the final netlist, where a clock-balancing buffer and
+the net it drives shared a name. The ECO stage now renames such nets; that
+fix came after R5 and has not run end to end. The RTL is frozen and the
+outline is fixed. Every miss is a row in `signoff/pending`; see
+[Open items](#open-items).
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | WNS -0.377 ns after placement (target -0.43); -2.62 ns at global route with the first clock tree | P7, R3 |
-| lane clocks | 10 ns | WNS +0.323 ns after placement | P7 |
+| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup -1.278 ns on 28 of 18,556 endpoints, TNS -6.96 ns, routed and extracted (missed); -0.043 ns after placement | R5 |
+| hold, both corners | 0 ns or more | +0.053 ns slow, +0.017 ns fast in func; shift-mode removal -0.67 ns at slow from `rst_n` (missed) | R5 |
+| lane clocks | 10 ns, positive window at both corners | setup 0.46 to 1.12 ns, hold 0.19 to 0.34 ns at slow; hold 0.06 to 0.10 ns at fast | R5 |
+| lane data-bit spread | 0.6 ns at both corners | 0.94 to 1.52 ns slow, 0.57 to 0.82 ns fast on the timer's worst arcs (missed); 0.27 to 0.87 ns slow on the gate's arcs | R5 |
+| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.796 ns / 3.01 ns slow (skew missed), 0.522 ns / 1.46 ns fast, routed and extracted | R5 |
+| lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.05 to 0.12 ns / 0.97 ns | R5 |
 | sustained rate, slowest lane | at least 99.99 samples per µs | 100.000 | bench `workload` |
 | samples dropped | 0 | 0 | bench `workload` |
 | lane pin to lag-0 accumulator | at most 20 core cycles, equal on all channels | 17.2 to 18.1, equal | bench `latency` |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7%, 100% | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.3%, 98.7% | `signoff --only coverage` |
-| core utilization | 52% | 52.5% at the floorplan, 54.0% after placement repair, 55.98% routed (missed) | P7, R3 |
-| lane window, slow / fast | positive setup and hold | 0.69 to 0.81 / 1.94 to 1.98 ns routed and extracted, setup and hold positive on every lane | R3 |
-| lane data-bit spread | 0.6 ns at both corners | 1.44 to 1.56 ns slow, 0.80 to 0.83 ns fast routed on the timer's worst arcs (missed); 0.22 to 0.31 ns at placement on the gate's arcs | R3, P7 |
-| clock skew and insertion | core 0.6 / 3.5 ns, lanes 0.5 / 3.5 ns | core 1.75 / 3.68 ns slow (missed), 0.77 / 1.60 ns fast; lanes 0.07 to 0.16 / 1.00 ns, routed and extracted | R3 |
-| static IR drop | 3% per rail | not measured | |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass on the filled GDS | R3 |
-| scan shift, four-state reset | every chain, no unknown control output | pass on the routed netlist | R3 |
-| DRC, LVS | clean | not run; the detailed router reports 0 violations | R3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% | `signoff --only mutants` at `ae2d674` |
+| coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | `signoff --only coverage` at `ae2d674` |
+| core utilization | 52% at the frozen outline | 51.28% of the scan netlist; 54.91% routed | R5 |
+| DRC | clean | main rules clean but for metal density (M2.j, M2Fil.h, M3Fil.h, M4Fil.h; missed); extra rules not run | R5 |
+| LVS | clean | 27 of 27 items pass (pins, ports, shorts, opens, devices) | R5 |
+| antenna | clean | one net at a ratio of 202.6 against 200 (missed) | R5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | R5 |
+| scan shift, four-state reset | every chain, no unknown control output | synthesized netlist passes; final netlist not compiled (name clash, fixed after R5) | R5 |
 
-Figures come from commit e537280 (P7) and from the runs that the table names. The run table and the records of each
-run are in [runs/](runs/README.rst); the checks on the routed layout are in
-`runs/route/checks.txt`.
+The run table and the records of each run are in [runs/](runs/README.rst),
+and R5's verdict and report excerpts are in `runs/signoff/`.
+
+## RTL freeze and outline
+
+The RTL is frozen at its state of commit `e537280`, the last change to
+`rtl/`. The outline is fixed from the frozen design: core 2,086.56 um square,
+die 2,786 um square, with the scan netlist's cells and macros at 51.28% of the
+core (`make check-outline`, which runs `scripts/utilization.py` on the
+floorplan and holds it to 52% within one point). A later RTL change needs a
+reason from a report, a review finding or a failing test, and is listed in the
+specification's section on the RTL freeze. None has been made.
 
 ## Requirements
 
 The project needs the tools installed on an IHP SG13G2 design machine:
 Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
-sign-off command `signoff`, which is the project's sign-off and is not part of
-this repository.
+KLayout (with its Python module for the layout picture), Python 3 with
+pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the sign-off command
+`signoff`, which is the project's sign-off and is not part of this
+repository.
 
 ## Use
 
@@ -57,46 +74,58 @@ this repository.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with pad ring and SRAMs, power grid, scan replacement and placement |
-| `make route` | clock trees, routing and ECO on the placed database |
+| `make cts` | clock trees with balancing, and setup and hold repair |
+| `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
+| `make eco` | the ECO on extracted parasitics and the reroute (`final.odb`) |
 | `make finish views` | GDS with seal ring and fill, and the hand-off views |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/xcorr_chip.toml` and the project's own checks |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/xcorr_chip.toml --record` and the project's own checks |
+| `make check-outline` | the frozen outline's utilization on the floorplan |
+| `make picture` | a picture of the final GDS |
 
 `build/` holds every result and can be a link to a cache folder. Each stage
-reruns only when the content of its inputs changes.
+reruns only when the content of its inputs changes. From a clean checkout on
+8 threads, `make signoff` took 1 h 40 min up to the sign-off run, which takes
+about 45 minutes more (run R5).
 
 ## Documents
 
 | document | contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | behaviour, numbers for verification, clocking, floorplan |
+| [doc/specification.rst](doc/specification.rst) | behaviour, numbers for verification, clocking, floorplan, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, SPI, registers, shared resources |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with fixes and covering tests |
 | [doc/flow.rst](doc/flow.rst) | the physical flow |
 | [doc/signoff.rst](doc/signoff.rst) | `make signoff` and the project's own checks |
-| [tb/README.rst](tb/README.rst) | the testbench runs |
+| [tb/README.rst](tb/README.rst) | the testbench runs and the surviving mutants |
 
 ## Open items
 
-* The chip has been routed once (run R3, 0 detailed-router violations), but
-  the ECO stage, the full `signoff run` and `make signoff` have not run. The
-  timing figures after placement are from global routing.
-* The first `core_clk` tree has 1.48 ns of skew against 0.6 ns, and setup at
-  global route misses by 2.62 ns, with hold misses of -0.49 ns (slow) and
-  -0.56 ns (fast) on the routed database.
-* The lane data-bit spread is measured on the arcs that the rise-only AND gate
-  takes (a fall follows the first falling input). The timer's own worst arcs
-  also time a fall through the delay cell and read 0.86 to 1.56 ns. After the
-  first tree the spread misses at the slow corner on either measure.
-* Static IR drop, DRC, LVS, antenna and power have not run.
-* The testbench compares every word of the first valid frame and of invalid
-  frames, and one rotating pair of each later frame, to stay inside the
-  40-second budget (`+compare_full` compares everything).
-* Four mutants of 30 survive: a delay-model rate saturation that reasoning
-  shows changes no output but that the proof did not settle, a lost reset on
-  an interpolator weight register that is reloaded in every cycle, a lane reset
-  synchronizer stage that is never reset (its effect is discarded while the
-  aligner seeks), and a clock gate's scan enable stuck at 0 (functional runs
-  hold `scan_en` low). The check passes at 26 of 30, on the bar.
-* No run drives `scan_en` high in the testbench; the scan shift simulation of
-  the final netlist (`scripts/scan_shift_sim.sh`) has run only on a globally
-  placed netlist.
+* R5's final netlist has 358 nets named like the clock-balancing buffer that
+  drives them, so Yosys and Verilator could not read it: the sign-off's rtl,
+  structure, crossings, equiv, power, ir and gatesim (final netlist) checks
+  stopped, 269 nets had no parasitics, and the own scan shift and four-state
+  checks did not compile. The ECO stage now renames such nets (commit
+  `6f5b289`); it has not run end to end.
+* Routed setup misses by 1.28 ns (28 endpoints) after the ECO. The worst
+  paths cross the die between the pair engines, the normalizer and the six
+  banks. Repair at global route reaches 0 ns on its own estimate, and
+  legalization and rerouting take it back to about -2.4 ns; the ECO can size
+  but not buffer routed nets (RSZ-0075).
+* Electrical limits miss on the banks' read select (slew up to 5.05 ns),
+  capacitance on 130 pins, and the clock pin slew reaches 198 ps at the
+  typical corner against 150 after the ECO's full reroute.
+* The metal fill leaves Metal2 to Metal4 under their density minimums in some
+  800 um windows and Metal2 under its global minimum.
+* `core_clk` skew is 0.796 ns at slow against 0.6 after routing, from
+  0.489 ns at the clock tree stage; the ungated register tree's own spread
+  limits it.
+* The lane bit spread misses at the slow corner on the timer's worst arcs,
+  which also time a fall through the rise-only delay cell. Equal hold delays
+  on the lane captures (run C1, after R5) bring the gate-arc spread to
+  0.29 to 0.35 ns at the tree stage; the timer's arcs stay near 1 ns.
+* Shift-mode removal from `rst_n` misses by 0.67 ns at slow; no repair step
+  times the shift constraints.
+* The kit's extra DRC rule sets are not run: two of them ran flat for over
+  two hours without finishing.
+* Three mutants of 30 survive; `tb/README.rst` gives the reasoning why each
+  changes no port in functional use.
