@@ -35,7 +35,7 @@ each), with 0.55 ns of clock skew against it.
 Sign-off
 --------
 
-The top-level ``make`` of R5 was stopped by mistake 38 minutes into its
+The top-level ``make`` of R5 was stopped by mistake about ten minutes into its
 sign-off run, while DRC and LVS were going on. The sign-off process itself
 ran to its end (``report.txt``), and ``make checks`` was then run by hand in
 the same checkout (``checks.txt``). ``make signoff`` was started again in that
