@@ -36,7 +36,8 @@ R5      ``make signoff`` from a clean checkout:     place          -0.043    -0.
 R5      balanced clock tree                         clock tree     -0.514    -0.684     +0.004     —         —      —
 R5      repair at global route (677 s)              global route   -2.433    —          -0.058     0         —      —
 R5      detailed route, extracted                   routed         -2.261    -154.5     -0.041     0         0      —
-R5      ECO, full reroute, extracted                routed         -1.278    -6.96      +0.017     0         0      —
+R5      ECO, full reroute, extracted                routed         -1.278    -6.96      +0.017     0         0      54.9%
+R5      sign-off run on R5's final layout           sign-off       -1.278    —          -0.669     —         4      —
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
@@ -69,3 +70,9 @@ Records
 * ``place/``: report excerpts of P7 (timing, utilization, lanes, worst path),
   and ``place.png`` is P7's layout.
 * ``route/``: excerpts of R3 (clock trees, global routing, antenna repair).
+* ``route.rst`` also records S0, R4, its ECO, P8 and C1.
+* ``signoff/``: R5, the clean ``make signoff``: its record (``README.rst``),
+  the sign-off run's verdicts and failures (``report.txt``), the own checks
+  (``checks.txt``), the clock and lane report (``lane_report.txt``) and the
+  layout picture (``layout.png``, ``make picture``).
+* ``signoff.csv``: the figures that R5's sign-off run recorded.
