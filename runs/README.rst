@@ -41,6 +41,11 @@ R5      sign-off run on R5's final layout           sign-off       -1.278    —
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
+The DRC figure of R5's sign-off row counts the kit's rules with markers (all
+four are metal density rules); earlier DRC figures are the detailed router's
+own count. R5's sign-off hold figure is the shift-mode removal miss from
+``rst_n``; func-mode hold passed at every corner.
+
 R5's -2.433 ns after repair at global route is a recovery path from
 ``rst_n`` into lane 0's reset synchronizer, the worst over every path group;
 its routed figure (-2.261 ns) is that of ``core_clk``, in the normalizer.
