@@ -38,13 +38,15 @@ R5      repair at global route (677 s)              global route   -2.433    —
 R5      detailed route, extracted                   routed         -2.261    -154.5     -0.041     0         0      —
 R5      ECO, full reroute, extracted                routed         -1.278    -6.96      +0.017     0         0      54.9%
 R5      sign-off run on R5's final layout           sign-off       -1.278    —          -0.669     —         4      —
+R6      R5's layout, nets renamed apart from cells  sign-off       -1.808    -10.47     -0.290     —         4      54.9%
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
 four are metal density rules); earlier DRC figures are the detailed router's
 own count. R5's sign-off hold figure is the shift-mode removal miss from
-``rst_n``; func-mode hold passed at every corner.
+``rst_n`` (func-mode hold passed there, on incomplete clock parasitics); R6's
+is func-mode hold.
 
 R5's -2.433 ns after repair at global route is a recovery path from
 ``rst_n`` into lane 0's reset synchronizer, the worst over every path group;
@@ -80,4 +82,6 @@ Records
   the sign-off run's verdicts and failures (``report.txt``), the own checks
   (``checks.txt``), the clock and lane report (``lane_report.txt``) and the
   layout picture (``layout.png``, ``make picture``).
-* ``signoff.csv``: the figures that R5's sign-off run recorded.
+* ``signoff/r6_report.txt``, ``signoff/r6_lane_report.txt``: R6, R5's layout
+  with its nets renamed apart from cells.
+* ``signoff.csv``: the figures that R6's sign-off run recorded.

@@ -38,9 +38,10 @@ Sign-off
 The top-level ``make`` of R5 was stopped by mistake about ten minutes into its
 sign-off run, while DRC and LVS were going on. The sign-off process itself
 ran to its end (``report.txt``), and ``make checks`` was then run by hand in
-the same checkout (``checks.txt``). ``make signoff`` was started again in that
-checkout, with every stage up to date, to run the sign-off and the checks to
-the end in one command. The verdict of the first sign-off run::
+the same checkout (``checks.txt``). ``make signoff`` was then started again in that
+checkout, with every stage up to date, and ran the sign-off and the checks to
+the end in one command (2,215 s, ``r5_rerun.txt``), with the same verdict as
+the first sign-off run::
 
     SIGNOFF FAIL xcorr_chip (not signed off): 16 passed; failed: gatesim,
     equiv, rtl, structure, crossings, antenna, power, ir, drc, parasitics,
@@ -77,3 +78,25 @@ against 0.6) and on the lane bit spread at both corners; ``tm2_spacing``,
 ``utilization`` (54.91%) and ``xstate_synth`` passed. ``runs/signoff.csv``
 holds the figures that this run recorded (written by ``signoff run
 --record``), against which later runs are held.
+
+R6, the same layout with its nets renamed
+-----------------------------------------
+
+R6 took R5's final database, renamed its 358 clashing nets with the step that
+the ECO stage now has (by hand, on the database), and ran ``make signoff`` in
+a checkout at ``ae2d674`` seeded with R5's build, so that only the views, the
+GDS, the sign-off run and the own checks were made again (``r6_report.txt``,
+``r6_lane_report.txt``)::
+
+    SIGNOFF FAIL xcorr_chip (not signed off): 24 passed; failed: antenna,
+    drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+rtl (7 of 7, 23 of 29,369 points on random cycles), structure, crossings,
+equiv, parasitics, gatesim (24 of 24), power (56.9 mW) and ir (0.46% on VSS,
+0.52% on VDD, against 3%) now pass, and so do the own scan shift and
+four-state checks on the final netlist. With parasitics on every clock net,
+the timing is worse than R5 showed: setup -1.808 ns on 34 endpoints, hold
+-0.290 ns at slow and -0.202 ns at fast on 18 to 39 endpoints, and
+``core_clk`` skew 0.924 ns at slow (0.465 ns at fast). electrical, clocks,
+antenna and drc fail as in R5. ``runs/signoff.csv`` holds R6's figures.

@@ -13,26 +13,26 @@ cells before scan.
 
 ![Routed layout](runs/signoff/layout.png)
 
-**Status: not signed off.** `make signoff` ran from a clean checkout
-through synthesis, placement, clock trees, routing, the ECO, the GDS and the
-hand-off views (run R5, commit `ae2d674`, 1 h 40 min to the sign-off run).
-The sign-off run found routed setup at -1.28 ns on 28 endpoints and density,
-electrical and clock-slew misses, and seven of its checks, and two own
-checks, could not read the final netlist, where a clock-balancing buffer and
-the net it drives shared a name. The ECO stage now renames such nets; that
-fix came after R5 and has not run end to end. The RTL is frozen and the
-outline is fixed. Every miss is a row in `signoff/pending`; see
-[Open items](#open-items).
+**Status: not signed off.** `make signoff` ran end to end from a clean
+checkout (run R5, commit `ae2d674`): 1 h 40 min to build the GDS and views
+and 37 min for the sign-off run and the own checks. Its verdict is
+SIGNOFF FAIL, with seven checks and two own checks unable to read the final
+netlist, where clock-balancing buffers and their nets shared names. The ECO
+stage now renames such nets; R6 applied that rename to R5's layout and reran
+the sign-off: 24 checks pass, and routed setup (-1.81 ns), hold (-0.29 ns),
+electrical limits, clock slew, one antenna net and metal density fail. The
+RTL is frozen and the outline is fixed. Every miss is a row in
+`signoff/pending`; see [Open items](#open-items).
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup -1.278 ns on 28 of 18,556 endpoints, TNS -6.96 ns, routed and extracted (missed); -0.043 ns after placement | R5 |
-| hold, both corners | 0 ns or more | +0.053 ns slow, +0.017 ns fast in func; shift-mode removal -0.67 ns at slow from `rst_n` (missed) | R5 |
+| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup -1.808 ns on 34 of 18,556 endpoints, 10.47 ns in all, routed and extracted (missed); -0.043 ns after placement | R6, R5 |
+| hold, both corners | 0 ns or more | -0.290 ns slow, -0.202 ns fast on 18 to 39 endpoints; shift-mode removal -0.68 ns at slow from `rst_n` (missed) | R6 |
 | lane clocks | 10 ns, positive window at both corners | setup 0.46 to 1.12 ns, hold 0.19 to 0.34 ns at slow; hold 0.06 to 0.10 ns at fast | R5 |
 | lane data-bit spread | 0.6 ns at both corners | 0.94 to 1.52 ns slow, 0.57 to 0.82 ns fast on the timer's worst arcs (missed); 0.27 to 0.87 ns slow on the gate's arcs | R5 |
-| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.796 ns / 3.01 ns slow (skew missed), 0.522 ns / 1.46 ns fast, routed and extracted | R5 |
+| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.924 ns / 3.28 ns slow (skew missed), 0.465 ns / 1.51 ns fast, routed and extracted; 0.489 ns at the tree stage | R6, R5 |
 | lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.05 to 0.12 ns / 0.97 ns | R5 |
 | sustained rate, slowest lane | at least 99.99 samples per µs | 100.000 | bench `workload` |
 | samples dropped | 0 | 0 | bench `workload` |
@@ -40,14 +40,16 @@ outline is fixed. Every miss is a row in `signoff/pending`; see
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% | `signoff --only mutants` at `ae2d674` |
 | coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | `signoff --only coverage` at `ae2d674` |
 | core utilization | 52% at the frozen outline | 51.28% of the scan netlist; 54.91% routed | R5 |
-| DRC | clean | main rules clean but for metal density (M2.j, M2Fil.h, M3Fil.h, M4Fil.h; missed); extra rules not run | R5 |
-| LVS | clean | 27 of 27 items pass (pins, ports, shorts, opens, devices) | R5 |
+| DRC | clean | main rules clean but for metal density (M2.j, M2Fil.h, M3Fil.h, M4Fil.h; missed); extra rules not run | R5, R6 |
+| LVS | clean | 27 of 27 items pass (pins, ports, shorts, opens, devices) | R5, R6 |
 | antenna | clean | one net at a ratio of 202.6 against 200 (missed) | R5 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | R5 |
-| scan shift, four-state reset | every chain, no unknown control output | synthesized netlist passes; final netlist not compiled (name clash, fixed after R5) | R5 |
+| scan shift, four-state reset | every chain, no unknown control output | pass on the synthesized and the final netlist (R5's final netlist did not compile) | R6 |
+| static IR drop | 3% per rail | 0.46% VSS, 0.52% VDD at 56.9 mW | R6 |
+| RTL against the final netlist | proved equal | rtl 7 of 7, equiv 6 of 6, gatesim 24 of 24 | R6 |
 
 The run table and the records of each run are in [runs/](runs/README.rst),
-and R5's verdict and report excerpts are in `runs/signoff/`.
+and the verdicts and report excerpts of R5 and R6 are in `runs/signoff/`.
 
 ## RTL freeze and outline
 
@@ -100,31 +102,30 @@ about 45 minutes more (run R5).
 
 ## Open items
 
-* R5's final netlist has 358 nets named like the clock-balancing buffer that
-  drives them, so Yosys and Verilator could not read it: the sign-off's rtl,
-  structure, crossings, equiv, power, ir and gatesim (final netlist) checks
-  stopped, 269 nets had no parasitics, and the own scan shift and four-state
-  checks did not compile. The ECO stage now renames such nets (commit
-  `6f5b289`); it has not run end to end.
-* Routed setup misses by 1.28 ns (28 endpoints) after the ECO. The worst
-  paths cross the die between the pair engines, the normalizer and the six
-  banks. Repair at global route reaches 0 ns on its own estimate, and
-  legalization and rerouting take it back to about -2.4 ns; the ECO can size
-  but not buffer routed nets (RSZ-0075).
-* Electrical limits miss on the banks' read select (slew up to 5.05 ns),
-  capacitance on 130 pins, and the clock pin slew reaches 198 ps at the
-  typical corner against 150 after the ECO's full reroute.
-* The metal fill leaves Metal2 to Metal4 under their density minimums in some
-  800 um windows and Metal2 under its global minimum.
-* `core_clk` skew is 0.796 ns at slow against 0.6 after routing, from
-  0.489 ns at the clock tree stage; the ungated register tree's own spread
-  limits it.
+* HEAD's flow differs from R5's in two steps that came after it and have not
+  run end to end: the ECO stage's renaming of nets that share a cell's name
+  (applied by hand in R6) and equal hold delays on the lane captures (run C1,
+  tree stage only).
+* Routed setup misses by 1.81 ns (34 endpoints) and hold by 0.29 ns. The
+  worst paths cross the die between the pair engines, the normalizer and the
+  six banks, whose central rows force detours. Repair at global route reaches
+  0 ns on its own estimate, and legalization and rerouting take it back to
+  about -2.4 ns; the ECO can size but not buffer routed nets (RSZ-0075), and
+  its hold repair is judged on routes that its full reroute replaces.
+* Electrical limits miss on the banks' read select (slew up to 5.05 ns) and
+  capacitance on 130 pins, and clock pin slew reaches 198 ps at the typical
+  corner against 150 after the ECO's full reroute.
+* The metal fill leaves Metal2 to Metal4 under their density minimums in
+  some 800 um windows and Metal2 under its global minimum.
+* `core_clk` skew is 0.924 ns at slow after routing, from 0.489 ns at the
+  clock tree stage; the ungated register tree's own spread limits it.
 * The lane bit spread misses at the slow corner on the timer's worst arcs,
-  which also time a fall through the rise-only delay cell. Equal hold delays
-  on the lane captures (run C1, after R5) bring the gate-arc spread to
-  0.29 to 0.35 ns at the tree stage; the timer's arcs stay near 1 ns.
-* Shift-mode removal from `rst_n` misses by 0.67 ns at slow; no repair step
+  which also time a fall through the rise-only delay cell that the AND gate
+  does not take. Run C1 brings the gate-arc spread to 0.29 to 0.35 ns at the
+  tree stage; the timer's arcs stay near 1 ns.
+* Shift-mode removal from `rst_n` misses by 0.68 ns at slow; no repair step
   times the shift constraints.
+* One antenna net remains at a ratio of 202.6 against 200.
 * The kit's extra DRC rule sets are not run: two of them ran flat for over
   two hours without finishing.
 * Three mutants of 30 survive; `tb/README.rst` gives the reasoning why each
