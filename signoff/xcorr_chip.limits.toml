@@ -97,3 +97,9 @@ min = 99.99
 [[goal]]
 figure = "bench_samples_dropped"
 max = 0
+
+# Outline fixed at RTL freeze: a 2,086.56 um core at 52% utilization of the
+# frozen design, inside a 2,786 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 7761800
