@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := build/signoff/xcorr_chip
-CHECK_NAMES := clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final
+CHECK_NAMES := views clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks signoff $(addprefix check-,$(CHECK_NAMES))
@@ -21,11 +21,18 @@ checks:
 	for name in $(CHECK_NAMES); do printf '  %-14s %s\n' $$name "$$(cat $(CHECKS)/$$name.verdict)"; done; \
 	if [ $$failed = 0 ]; then echo "CHECKS PASS"; else echo "CHECKS FAIL"; exit 1; fi
 
+# Read every view back as integration will
+check-views: views
+	@echo "check-views: start"
+	python3 scripts/read_views.py --views $(VIEWS) --gds $(BUILD)/final.gds \
+	  --scan-chains $(VIEWS)/xcorr_chip_scan_chains.txt --work $(CHECKS)/views --jobs 2
+
 # Clock skew, insertion and lane windows at both corners in both modes
-check-clock_report: $(BUILD)/final.odb $(VIEWS)/xcorr_chip_slow.spef $(VIEWS)/xcorr_chip_fast.spef
+# The lane report view runs the measurement, and this check reads its verdict.
+check-clock_report: $(VIEWS)/lane_report.txt
 	@echo "check-clock_report: start"
-	ODB=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) WORK=$(CHECKS)/clock REPORT=$(VIEWS)/lane_report.txt \
-	  openroad -exit -no_init -threads 1 scripts/clock_report.tcl
+	@grep -E '^CLOCK REPORT (PASS|FAIL)' $(LOGS)/clock_report.log | tail -1
+	@grep -q '^CLOCK REPORT PASS' $(LOGS)/clock_report.log
 
 # TopMetal2 wide-line spacing on the final GDS
 check-tm2_spacing: $(BUILD)/final.gds

@@ -20,8 +20,13 @@ STREAM_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2
 
 finish: $(BUILD)/final.gds
 
-views: $(VIEWS)/xcorr_chip_slow.lib $(VIEWS)/xcorr_chip_fast.lib $(VIEWS)/xcorr_chip.lef \
-  $(VIEWS)/xcorr_chip.def $(VIEWS)/xcorr_chip_func.sdc $(VIEWS)/xcorr_chip_shift.sdc
+CORNERS := slow typical fast
+VIEW_FILES := $(foreach corner,$(CORNERS),$(VIEWS)/xcorr_chip_$(corner).lib $(VIEWS)/xcorr_chip_$(corner).spef) \
+  $(VIEWS)/xcorr_chip.lef $(VIEWS)/xcorr_chip.def $(VIEWS)/xcorr_chip.v $(VIEWS)/xcorr_chip_scan_chains.txt \
+  $(VIEWS)/xcorr_chip_func.sdc $(VIEWS)/xcorr_chip_shift.sdc $(VIEWS)/lane_report.txt
+
+views: $(BUILD)/final.gds $(VIEW_FILES)
+	@echo "views: $(BUILD)/final.gds and $(words $(VIEW_FILES)) files in $(VIEWS)"
 
 # Copy the platform's KLayout technology
 # The copy lives in the build folder, since the kit's files stay out of the
@@ -71,6 +76,28 @@ $(VIEWS)/xcorr_chip.def: $(BUILD)/views.inputs
 # Write each mode's constraints
 $(VIEWS)/xcorr_chip_%.sdc: $(BUILD)/views.inputs
 	$(call run_stage,views_$*,VIEW=$* ODB=$(BUILD)/final.odb VIEWS=$(VIEWS) $(OPENROAD) flow/finish_views.tcl)
+
+# Copy the chain order for the tester
+$(VIEWS)/xcorr_chip_scan_chains.txt: $(BUILD)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.txt $@
+
+# Measure the clock trees and lane windows
+# The report is handed off even when it shows a miss, so a run that ends on
+# missed targets keeps it, and check-clock_report judges it from the log. Any
+# other failure removes it.
+$(VIEWS)/lane_report.txt: $(BUILD)/final.odb $(VIEWS)/xcorr_chip_slow.spef $(VIEWS)/xcorr_chip_fast.spef \
+  scripts/clock_report.tcl | $(LOGS)
+	@echo "lane_report: start"
+	@ODB=$(BUILD)/final.odb SPEF_DIR=$(VIEWS) WORK=$(CHECKS)/clock REPORT=$@ \
+	  openroad -exit -no_init -threads 1 scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1; \
+	status=$$?; \
+	grep -E '^CLOCK REPORT' $(LOGS)/clock_report.log | tail -1; \
+	if [ $$status = 0 ] || grep -qE '^CLOCK REPORT FAIL: [0-9]+ targets missed' $(LOGS)/clock_report.log; then \
+	  echo "lane_report: wrote $@, log in $(LOGS)/clock_report.log"; \
+	else \
+	  rm -f $@; echo "lane_report: failed, log in $(LOGS)/clock_report.log"; exit 1; \
+	fi
 
 # Draw the final GDS
 # The picture in the README is made by this target from the signed-off run.

@@ -13,8 +13,8 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
 }
-set corner [expr {$view eq "fast" ? "fast" : "slow"}]
-foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
+set corner [expr {$view in {fast typical} ? $view : "slow"}]
+foreach lib [dict get [dict create slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
   read_liberty $lib
 }
 read_db $odb
@@ -22,11 +22,13 @@ puts "views: read $odb with $corner Liberty"
 
 switch $view {
   slow -
+  typical -
   fast {
     # Extract with the platform's rules
     # The rules are nominal. Scale capacitance by 12% up at the slow corner
-    # and down at the fast one, for the maximum and minimum RC corners.
-    set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+    # and down at the fast one, for the maximum and minimum RC corners, and
+    # keep it nominal at the typical corner.
+    set factor [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     adjust_rc -cc_factor $factor -gndc_factor $factor
     file delete $views/xcorr_chip_$corner.spef
