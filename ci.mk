@@ -3,15 +3,20 @@
 PYTHON_TEST ?= /usr/bin/python3
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-floorplan-check ci-function ci-early
 
-ci: ci-model ci-function ci-place ci-early
+ci: ci-model ci-floorplan-check ci-function ci-place ci-early
 	@echo "ci: all steps passed"
 
 # Run the reference model's unit tests
 ci-model:
 	@echo "ci-model: start"
 	$(PYTHON_TEST) -m pytest -q tests/test_model.py
+
+# Show that the floorplan check misses on crafted bad floorplans
+ci-floorplan-check:
+	@echo "ci-floorplan-check: start"
+	$(PYTHON_TEST) -m pytest -q tests/test_check_floorplan.py
 
 # Check the lock, the design description, the testbench, its coverage and its mutants on the RTL
 ci-function:

@@ -53,6 +53,9 @@ with open(os.environ["CHECK_JSON"], "w") as handle:
     json.dump(data, handle)
 '''
 
+# Seal ring and bond pad, then the pad's depth
+IO_DEPTH = 140 + 180
+
 # Plan's pad order, each edge from its west or south corner
 SUPPLIES = ("vdd", "iovdd", "vss", "iovss")
 
@@ -94,12 +97,14 @@ def macro_plan(side):
 class Checker:
     def __init__(self):
         self.misses = 0
+        self.missed = []
 
     def check(self, passed, label, detail=""):
         status = "ok  " if passed else "MISS"
         print(f"check_floorplan: {status} {label}" + (f" ({detail})" if detail else ""), flush=True)
         if not passed:
             self.misses += 1
+            self.missed.append(label)
 
 
 def load(odb_path):
@@ -139,11 +144,13 @@ def check_outline(checker, data, settings):
     checker.check(abs(die_width - die_height) < 0.01, "die is square", f"{die_width:.2f} by {die_height:.2f} um")
     checker.check(abs(side - (core[3] - core[1])) < 0.01, "core is square", f"{side:.2f} by {core[3] - core[1]:.2f} um")
     checker.check(1880 <= side <= 2100, "core side within the macro table's range 1880 to 2100 um", f"{side:.2f} um")
-    inset = core[0] - die[0] - 140 - 180
+    inset = core[0] - die[0] - IO_DEPTH
     checker.check(25 <= inset <= 35, "core starts about 30 um inside the IO row", f"{inset:.2f} um")
 
     macro_area = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in data["instances"] if i["block"])
-    cell_area = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in data["instances"] if i["core"])
+    # Leave out fill and decap cells, which only occupy what logic left free
+    cell_area = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in data["instances"]
+                    if i["core"] and not i["master"].startswith(("sg13g2_fill", "sg13g2_decap")))
     utilization = (cell_area + macro_area) / (side * side)
     target = settings.utilization
     checker.check(abs(utilization - target) <= settings.utilization_tolerance,
@@ -188,6 +195,22 @@ def check_macros(checker, data, side, settings):
     checker.check(not rows_in_halo, "no row inside a macro halo", f"{len(rows_in_halo)} rows" if rows_in_halo else "")
 
 
+def io_edge(box, die):
+    """Edge whose IO row, between the corners, holds the box."""
+    low, high = [value + IO_DEPTH - 0.01 for value in die[:2]], [value - IO_DEPTH + 0.01 for value in die[2:]]
+    between_x = box[0] >= low[0] and box[2] <= high[0]
+    between_y = box[1] >= low[1] and box[3] <= high[1]
+    if between_y and box[2] <= low[0] + 0.02:
+        return "west"
+    if between_y and box[0] >= high[0] - 0.02:
+        return "east"
+    if between_x and box[3] <= low[1] + 0.02:
+        return "south"
+    if between_x and box[1] >= high[1] - 0.02:
+        return "north"
+    return None
+
+
 def pad_name(pad):
     if pad["port"]:
         return pad["port"]
@@ -195,18 +218,16 @@ def pad_name(pad):
 
 
 def check_pads(checker, data):
-    die, core = data["die"], data["core"]
+    die = data["die"]
     edges = {"west": [], "north": [], "east": [], "south": []}
+    outside = []
     for pad in data["pads"]:
-        box = pad["box"]
-        if box[2] <= core[0]:
-            edges["west"].append(pad)
-        elif box[0] >= core[2]:
-            edges["east"].append(pad)
-        elif box[3] <= core[1]:
-            edges["south"].append(pad)
+        edge = io_edge(pad["box"], die)
+        if edge:
+            edges[edge].append(pad)
         else:
-            edges["north"].append(pad)
+            outside.append(pad_name(pad))
+    checker.check(not outside, "every pad in an IO row", ", ".join(outside))
     for edge, pads in edges.items():
         along = 0 if edge in ("north", "south") else 1
         pads.sort(key=lambda pad: pad["box"][along])
@@ -233,6 +254,38 @@ def check_pads(checker, data):
         middle = (die[along] + die[along + 2]) / 2
         checker.check(abs(centre - middle) <= 1.0, f"lane {lane} group centred on the {edge} edge", f"off by {centre - middle:.2f} um")
         checker.check(pad_name(group[4]) == f"lane{lane}_clk", f"lane {lane} clock pad fifth of ten")
+
+
+def check_ring(checker, data):
+    die = data["die"]
+    corners = [i for i in data["instances"] if i["master"] == "sg13g2_Corner"]
+    checker.check(len(corners) == 4, "four pad ring corners", f"{len(corners)} found")
+    bond_pads = [i for i in data["instances"] if i["master"].startswith("bondpad")]
+    checker.check(len(bond_pads) == len(data["pads"]), "a bond pad for every pad",
+                  f"{len(bond_pads)} bond pads, {len(data['pads'])} pads")
+
+    # Walk each IO row from corner to corner
+    ring = [i for i in data["instances"] if i["master"].startswith(("sg13g2_IOPad", "sg13g2_Filler"))]
+    edges = {"west": [], "north": [], "east": [], "south": []}
+    outside = []
+    for cell in ring:
+        edge = io_edge(cell["box"], die)
+        if edge:
+            edges[edge].append(cell)
+        else:
+            outside.append(cell["name"])
+    checker.check(not outside, "every pad and filler in an IO row", ", ".join(outside[:3]))
+    for edge, cells in edges.items():
+        along = 0 if edge in ("north", "south") else 1
+        spans = sorted((cell["box"][along], cell["box"][along + 2]) for cell in cells)
+        row_start, row_end = die[along] + IO_DEPTH, die[along + 2] - IO_DEPTH
+        breaks = [f"{end:.2f} to {start:.2f}" for (_, end), (start, _) in zip(spans, spans[1:]) if abs(start - end) > 0.01]
+        if spans and abs(spans[0][0] - row_start) > 0.01:
+            breaks.insert(0, f"{row_start:.2f} to {spans[0][0]:.2f}")
+        if spans and abs(spans[-1][1] - row_end) > 0.01:
+            breaks.append(f"{spans[-1][1]:.2f} to {row_end:.2f}")
+        checker.check(bool(spans) and not breaks, f"{edge} IO row closed from corner to corner",
+                      f"gaps or overlaps at {', '.join(breaks[:3])}" if breaks else f"{len(spans)} cells")
 
 
 def check_layers(checker, data, settings):
@@ -305,6 +358,17 @@ def check_scan(checker, data, settings):
         checker.check(max(lengths) - min(lengths) <= max(1, 0.05 * max(lengths)), "chains of about equal length", f"{lengths}")
 
 
+def run_checks(data, settings):
+    checker = Checker()
+    side = check_outline(checker, data, settings)
+    check_macros(checker, data, side, settings)
+    check_pads(checker, data)
+    check_ring(checker, data)
+    check_layers(checker, data, settings)
+    check_scan(checker, data, settings)
+    return checker
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--odb", required=True)
@@ -322,12 +386,7 @@ def main():
         sys.exit(f"check_floorplan: flow halo {settings.halo} um is below the plan's 20 um")
 
     data = load(settings.odb)
-    checker = Checker()
-    side = check_outline(checker, data, settings)
-    check_macros(checker, data, side, settings)
-    check_pads(checker, data)
-    check_layers(checker, data, settings)
-    check_scan(checker, data, settings)
+    checker = run_checks(data, settings)
     if checker.misses:
         sys.exit(f"check_floorplan: FAIL, {checker.misses} checks missed")
     print("check_floorplan: PASS", flush=True)
