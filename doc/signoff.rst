@@ -82,28 +82,38 @@ the run to minutes on the full die.
 Hand-off views
 --------------
 
-Each view is written from ``final.odb`` in an OpenROAD session of its own.
+``make views`` writes every view that integration takes from ``final.odb``,
+each in an OpenROAD session of its own, and depends on ``final.gds``.
 
-=============================  ==============================================
-file in ``views/``             content
-=============================  ==============================================
-``xcorr_chip_slow.spef``       parasitics extracted with the platform's
-``xcorr_chip_fast.spef``       OpenRCX rules, capacitance scaled by 1.12 at
-                               the slow corner and 0.88 at the fast corner
-``xcorr_chip_slow.lib``        timing model at one corner, from the func
-``xcorr_chip_fast.lib``        constraints and that corner's SPEF
-``xcorr_chip.lef``             abstract
-``xcorr_chip.def``             the final database as DEF, the GDS's source
-``xcorr_chip.v``               netlist with the scan chains
-``xcorr_chip_func.sdc``        each mode's constraints as read on the built
-``xcorr_chip_shift.sdc``       clock tree
-``lane_report.txt``            per-lane report of ``scripts/clock_report.tcl``
-=============================  ==============================================
+==================================  ==============================================
+file in ``views/``                  content
+==================================  ==============================================
+``xcorr_chip_slow.spef``            parasitics extracted with the platform's
+``xcorr_chip_typical.spef``         OpenRCX rules, capacitance scaled by 1.12 at
+``xcorr_chip_fast.spef``            the slow corner, 1.0 at the typical corner and
+                                    0.88 at the fast corner
+``xcorr_chip_slow.lib``             timing model at one corner, from the func
+``xcorr_chip_typical.lib``          constraints and that corner's SPEF
+``xcorr_chip_fast.lib``
+``xcorr_chip.lef``                  abstract
+``xcorr_chip.def``                  the final database as DEF, the GDS's source
+``xcorr_chip.v``                    final netlist with the scan chains
+``xcorr_chip_scan_chains.txt``      order of every chain, copied from the
+                                    placement stage's ``scan_chains.txt``
+``xcorr_chip_func.sdc``             each mode's constraints as read on the built
+``xcorr_chip_shift.sdc``            clock tree
+``lane_report.txt``                 per-lane report of ``scripts/clock_report.tcl``
+==================================  ==============================================
 
 The timing models are written with a single corner loaded, because a model
 written with several corners takes the slow clock-to-output at the fast corner
 too. The func constraints set an input transition and no driving cell, so no
 driver delay is counted into the model's arcs.
+
+The lane report is a view even when it shows a missed target. Its rule keeps
+the report when ``clock_report.tcl`` ends on missed targets and removes it on
+any other failure, and ``make check-clock_report`` then judges the verdict in
+``logs/clock_report.log``.
 
 Own checks
 ----------
@@ -116,6 +126,10 @@ result, a crash or a time-out).
 ========================  ==========================================  ===========================
 check                     what it measures                            target
 ========================  ==========================================  ===========================
+``read_views.py``         every view read back once: LEF and Liberty  no error or warning, no
+                          by OpenROAD, netlist with each corner's     wired net without
+                          SPEF and each mode's SDC by OpenSTA, GDS    parasitics, ports equal,
+                          by KLayout                                  GDS extent equal to die
 ``clock_report.tcl``      ``core_clk`` skew over every register and   skew 0.6 ns, insertion
                           SRAM clock pin, and insertion from the pad  3.5 ns
                           each lane clock's skew over its registers   skew 0.5 ns, insertion
@@ -133,6 +147,24 @@ check                     what it measures                            target
 ``xstate_check.sh``       no control output unknown after reset, on   no unknown
                           ``synth.v`` and on the final netlist
 ========================  ==========================================  ===========================
+
+``read_views.py`` runs ``scripts/read_views.tcl`` in five sessions, two at a
+time: OpenROAD reads the technology LEF with ``xcorr_chip.lef`` and the three
+timing models, and OpenSTA reads the corner's cell Liberty, ``xcorr_chip.v``,
+a mode's SDC and the corner's SPEF (func at each corner, shift at the slow
+corner), then runs ``report_parasitic_annotation`` and ``report_checks``. The
+check fails on a session that does not run to its end, on any line of the
+tools' output marked as an error or a warning, and on any driver without
+parasitics whose net has a wire. Drivers without parasitics are allowed on a
+port's net, which ends on the pad cell's pad pin with no wire, and on an
+output with no load. It also holds the ports of the LEF, each timing model
+and the netlist equal (the netlist has no supply ports), each model at its
+corner's voltage and temperature with ``irq``'s clock-to-output falling from
+slow to typical to fast, every cell of the chain list in the netlist, and the
+GDS to one top cell ``xcorr_chip`` with 27 drawing and fill layers and an
+extent equal to the DEF's die area. Its logs are in ``checks/views/``. Run
+V1 (``runs/views.rst``) shows it failing on a truncated SPEF, a wrong-corner
+timing model and an unfilled GDS.
 
 ``clock_report.tcl`` runs one OpenROAD session for each corner (slow, fast)
 and mode (func, shift), with the views' SPEF and the committed constraints on

@@ -85,3 +85,6 @@ Records
 * ``signoff/r6_report.txt``, ``signoff/r6_lane_report.txt``: R6, R5's layout
   with its nets renamed apart from cells.
 * ``signoff.csv``: the figures that R6's sign-off run recorded.
+* ``views.rst``: V1, the hand-off views written and read back from R6's
+  layout, with the read-back failing on bad views, and F1, the floorplan
+  check on R6's databases.
