@@ -64,7 +64,9 @@ only.
 V1 bad inputs
 -------------
 
-The read-back was run on three copies of R6's views, each with one bad view:
+The read-back was run three times on copies of R6's views with bad views in
+them, the last with a cut typical SPEF and the unfilled GDS together (2
+misses in all):
 
 =============================================  ======  ==================================================
 bad input                                      exit    misses
