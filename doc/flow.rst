@@ -268,13 +268,18 @@ check                        holds
 ===========================  ==================================================
 outline                      die and core square, core side 1,880 to 2,100 um,
                              core about 30 um inside the IO row
-utilization                  cells and SRAMs within 3 points of 52%
+utilization                  cells and SRAMs within 3 points of 52%, fill and
+                             decap cells left out
 SRAMs                        ten, each of its kit cell, at its offset within
                              0.5 um, in its orientation, fixed, inside the core
 spacing and halo             40 um between SRAMs, no cell or row within 20 um
-pads                         each edge in the specification's order, every
-                             supply on every edge, IO row 140 um inside the
-                             die, lane groups abutting, centred, clock fifth
+pads                         every pad in an IO row, each edge in the
+                             specification's order, every supply on every
+                             edge, IO row 140 um inside the die, lane groups
+                             abutting, centred, clock fifth
+pad ring                     four corners, a bond pad for every pad, each IO
+                             row closed by pads and fillers from corner to
+                             corner
 layers                       routing layers within Metal1 to TopMetal2
 scan                         three chains from the ``scan_in`` pads to the
                              ``scan_out`` pads through every scan flop and
@@ -283,3 +288,7 @@ scan                         three chains from the ``scan_in`` pads to the
 
 ``make ci-place`` and ``make check-floorplan`` run it with ``--scan``. On the
 unstitched power grid database it reports seven misses and fails.
+``tests/test_check_floorplan.py``, which ``make ci`` runs, builds a floorplan
+with the frozen outline, the pad order, the macro table and three short
+chains, which passes, and then breaks one target at a time and requires the
+check for it to miss.

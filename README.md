@@ -74,12 +74,13 @@ repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model unit tests, the floorplan check's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with pad ring and SRAMs, power grid, scan replacement and placement |
 | `make cts` | clock trees with balancing, and setup and hold repair |
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
 | `make eco` | the ECO on extracted parasitics and the reroute (`final.odb`) |
-| `make finish views` | GDS with seal ring and fill, and the hand-off views |
+| `make finish views` | GDS with seal ring and fill, and the hand-off views: LEF, Liberty, SPEF at slow, typical and fast, netlist, chain order, SDC of both modes, lane report |
+| `make check-views` | every view read back by OpenROAD, OpenSTA and KLayout |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/xcorr_chip.toml --record` and the project's own checks |
 | `make check-outline` | the frozen outline's utilization on the floorplan |
 | `make picture` | a picture of the final GDS |
@@ -96,6 +97,7 @@ about 45 minutes more (run R5).
 | [doc/specification.rst](doc/specification.rst) | behaviour, numbers for verification, clocking, floorplan, RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | ports, SPI, registers, shared resources |
 | [doc/design_review.rst](doc/design_review.rst) | review findings with fixes and covering tests |
+| [doc/integration.rst](doc/integration.rst) | pads, supplies, board timing, reset, scan and the hand-off views, for package, board and test |
 | [doc/flow.rst](doc/flow.rst) | the physical flow |
 | [doc/signoff.rst](doc/signoff.rst) | `make signoff` and the project's own checks |
 | [tb/README.rst](tb/README.rst) | the testbench runs and the surviving mutants |
