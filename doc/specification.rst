@@ -384,18 +384,18 @@ launches a sample to the rising edge of ``core_clk`` at which that sample's
 lag-0 product is in the short accumulator, with the programmed integer delay at
 0. The pipeline is:
 
-=====================================================  ==============
-segment                                                core cycles
-=====================================================  ==============
-launch at the pin to the aligner register             4.8 to 6.0
-baseline subtract into the delay-line write            1
-minimum delay ``D_MIN`` of two samples                 2.35
-delay-line read address, read and output register      3
-interpolator (products, then sum and rounding)         2
-two distribution registers                             2
-product register, then the short accumulator           2
-total                                                  17.2 to 18.4
-=====================================================  ==============
+======================================================  ==============
+segment                                                 core cycles
+======================================================  ==============
+launch at the pin to the aligner register               4.8 to 6.0
+baseline subtract into the delay-line write             1
+minimum delay ``D_MIN`` of two samples                  2.35
+delay-line read address, read and output register       3
+interpolator (products, then sum and rounding)          2
+two distribution registers                              2
+product register, then the short accumulator            2
+total                                                   17.2 to 18.4
+======================================================  ==============
 
 The first segment holds the capture register, the FIFO write, the two-flop
 pointer synchronizer, the head read and the wait for a later lane of up to one
@@ -416,12 +416,12 @@ Clocks and resets
 Clocks
 ~~~~~~
 
-============  ==================  ============  ===========
-clock         source              ``func``      ``shift``
-============  ==================  ============  ===========
-``core_clk``  pad, north edge     8.51 ns       40 ns
-``lanek_clk`` pad, lane k centre  10 ns         40 ns
-============  ==================  ============  ===========
+=============  ==================  ============  ===========
+clock          source              ``func``      ``shift``
+=============  ==================  ============  ===========
+``core_clk``   pad, north edge     8.51 ns       40 ns
+``lanek_clk``  pad, lane k centre  10 ns         40 ns
+=============  ==================  ============  ===========
 
 The five clocks are asynchronous to each other in ``func``. In ``shift`` the
 tester drives all five clock pins with one 25 MHz waveform in phase, and the
@@ -433,6 +433,61 @@ Only two kinds of signal cross between clocks. The FIFO pointers cross as Gray
 codes through two-flop synchronizers, and the FIFO words are read only after
 the pointer that covers them has been synchronized. The resets cross through
 reset synchronizers.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north edge, 936 um from the west die edge. A
+buffered trunk carries it into the core, where one tree serves every register,
+clock gate and SRAM clock pin. Its buffers stand up to 300 um apart, because a
+kit buffer takes about 0.12 ns at the slow corner whatever it drives up to
+that length. The tree is balanced at the slow corner, so that each clock gate's
+group and each SRAM clock pin centres within 0.05 ns of the registers. Each
+lane clock has a tree of its own inside its lane receiver, with leaf clusters
+of at most 8 sinks within 60 um and a buffer every 100 um, over the capture
+registers at the data pads and the FIFO-write registers near the clock pad.
+
+The skew and insertion targets are budgets against the paths below. Skew
+counts on every path within a clock, insertion on every path to or from a
+port:
+
+=================================  ==============================================
+path                               budget
+=================================  ==============================================
+SRAM clock to output register      1.3 ns for wire and skew (see `Interfaces and
+                                   timing budgets`_), 0.7 ns of it left after the
+                                   0.6 ns of ``core_clk`` skew
+``core_clk`` register to port      three cycles (25.5 ns), less the 4.0 ns board
+(``spi_miso``, ``irq``)            delay and 3.5 ns of insertion: 18 ns for the
+                                   register, the wire and the pad into 10 pF
+lane pin to capture register       the capture window below, in which the lane
+                                   clock's insertion is matched by the data
+                                   bit's delay
+=================================  ==============================================
+
+The lane capture window follows from the board's timing. A bit is stable at
+the pin from 6.5 ns after the launching edge until the next edge, 3.5 ns, of
+which the uncertainty takes 0.3 ns for setup and 0.05 ns for hold. If a bit's
+path from its pin to its capture register is longer than the lane clock's path
+by an offset, the setup slack is 3.2 ns less the register's setup time and the
+offset, and the hold slack is the offset less the register's hold time and
+0.05 ns. Both must be positive at both corners, although pad delay roughly
+doubles from fast to slow, so the offset is held small by matched delays, and
+every bit of a lane must have nearly the same offset: the window that the lane
+keeps is 3.15 ns less the setup and hold times and the spread of the offsets
+over its nine bits. The routed figures of run FIGURE(final_run) are:
+
+==================================  ===============================  ===============================
+figure                              slow                             fast
+==================================  ===============================  ===============================
+``core_clk`` skew, insertion        FIGURE(core_clk_skew_slow),      FIGURE(core_clk_skew_fast),
+                                    FIGURE(core_clk_insertion_slow)  FIGURE(core_clk_insertion_fast)
+lane clock skew, insertion          FIGURE(lane_clk_skew_slow),      FIGURE(lane_clk_skew_fast),
+(worst lane)                        FIGURE(lane_clk_insertion_slow)  FIGURE(lane_clk_insertion_fast)
+lane setup slack (worst lane)       FIGURE(lane_setup_slack_slow)    FIGURE(lane_setup_slack_fast)
+lane hold slack (worst lane)        FIGURE(lane_hold_slack_slow)     FIGURE(lane_hold_slack_fast)
+lane data-bit spread (worst lane)   FIGURE(lane_spread_slow)         FIGURE(lane_spread_fast)
+==================================  ===============================  ===============================
 
 Resets
 ~~~~~~
@@ -473,19 +528,19 @@ arrive 0 to 6.5 ns after the rising ``lanek_clk`` at its pin, because the
 digitizer board's output spread and cable skew take 65% of the period. The
 board drives every input with a transition of 0.5 ns, and the SDC sets it.
 
-=================================  ======================================
-path                               budget at the slow corner
-=================================  ======================================
-lane data to capture register      10 - 6.5 - 0.3 = 3.2 ns, less the
-                                   pad's fall delay and OCV on both paths
-SRAM clock to output register      8.51 - 0.25 - 6.6 x 1.05 = 1.3 ns for
-                                   wire and skew, with no logic between
-fold add (40 bits) into bank input a full cycle, since input setup is
-                                   negative. Hold of 1.05 ns needs delay
-                                   cells
-SPI, IRQ and reset                 three cycles (25.5 ns), less 4.0 ns
-                                   and the pad's delay into 10 pF
-=================================  ======================================
+===================================  ======================================
+path                                 budget at the slow corner
+===================================  ======================================
+lane data to capture register        10 - 6.5 - 0.3 = 3.2 ns, less the
+                                     pad's fall delay and OCV on both paths
+SRAM clock to output register        8.51 - 0.25 - 6.6 x 1.05 = 1.3 ns for
+                                     wire and skew, with no logic between
+fold add (40 bits) into bank input   a full cycle, since input setup is
+                                     negative. Hold of 1.05 ns needs delay
+                                     cells
+SPI, IRQ and reset                   three cycles (25.5 ns), less 4.0 ns
+                                     and the pad's delay into 10 pF
+===================================  ======================================
 
 The SPI inputs, ``rst_n``, ``spi_miso`` and ``irq`` are timed as three-cycle
 paths against ``core_clk``. The SPI inputs are oversampled and change at most
@@ -553,7 +608,8 @@ Within each lane group the order is ``data[0]`` to ``data[3]``, ``clk``,
 The core side ``S`` is the square root of the scan netlist's cell and macro
 area over 0.52, rounded to the nearest multiple of 30.24 um so that the core
 holds whole sites and rows. The frozen RTL (see `RTL freeze`_) gives a scan
-netlist of 978,125 um² of cells with 1,254,541 um² of SRAM, an exact side of
+netlist of 978,125 um² of cells with 1,254,541 um² of SRAM (floorplan stage of
+run R5), an exact side of
 2,072.1 um and so ``S`` = 2,086.56 um, which holds 51.28% of the core. The die
 is 2,786 um square. The macros are placed by offsets from the core
 edges, valid for any core side ``S`` from 1,880 to 2,100 um (every gap between
@@ -574,11 +630,90 @@ DL3         S - 462.6              S - 780.8         R0           south
 DL2         S - 462.6              561               MX           north
 ==========  =====================  ================  ===========  ===========
 
-Macros keep a halo of at least 20 um and stand at least 40 um apart. The power
-grid is a TopMetal1 and TopMetal2 core ring joined to the supply pads,
-TopMetal1 stripes running vertically and TopMetal2 horizontally, Metal1 rails,
-and Metal5 straps across each SRAM's Metal4 supply pins. TopMetal2 lines wider
-than 5 um that run beside another for over 50 um stand 5 um apart (rule TM2.bR).
+Macros keep a halo of at least 20 um and stand at least 40 um apart.
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The die side is the core side plus 350 um on each side (140 um of seal ring
+and bond pad, 180 um of pad and about 30 um for the core ring), 2,786.56 um,
+rounded to an even number of microns, 2,786 um. The core's lower-left corner is
+the first site and row boundary beyond 350 um, at 350.40 by 351.54 um.
+
+Between the corner cells each IO row is 2,786 - 2 x 320 = 2,146 um long. A
+lane group takes 10 x 80 = 800 um in its middle, from 993 to 1,793 um, and
+leaves 673 um on each side, over which the other pads of that side are spread
+evenly:
+
+=====  ====  ====================  =====================
+edge   pads  beside the lane       pitch beside the lane
+=====  ====  ====================  =====================
+west   14    2 and 2               336.5 and 336.5 um
+north  20    6 and 4               112.2 and 168.3 um
+east   23    7 and 6               96.1 and 112.2 um
+south  14    2 and 2               336.5 and 336.5 um
+=====  ====  ====================  =====================
+
+The east edge is the fullest, and its pitch of 96.1 um still leaves a filler of
+at least 16 um between two pads. Every edge carries one pad of each supply, so
+the core ring is fed from all four sides. The 71 pads are listed with their
+positions in the integration guide (*bandaisan-xcorr integration*, section
+*Pads*).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros follow the data flow. Each channel enters at its lane's pads,
+passes the lane receiver, the aligner and the baseline, and is written into
+its delay line. The interpolator's 6-bit stream then feeds three pairs:
+channel 0 feeds P01, P02 and P03, channel 1 feeds P01, P12 and P13, channel 2
+feeds P02, P12 and P23, and channel 3 feeds P03, P13 and P23. The delay lines
+therefore stand in the west and east columns, with the front ends of channels
+0 and 1 in the band between DL0 and DL1 next to the lane 0 pads, and those of
+channels 2 and 3 between DL2 and DL3 next to the lane 3 pads. Each pair's
+multiply-accumulate array sits in the band in front of its bank's pins, so
+that the single-cycle fold runs over a short distance: the corner banks face
+the bands between them and the delay lines, and P03 and P12 face the centre
+band, which also holds the aligner and the normalizer. The longest stream,
+from channel 1 to the far end of P13's array, is about 2 mm, which the two
+distribution registers cover. At S = 2,086.56 um the bands are:
+
+=================================================  ===========
+band                                               height (um)
+=================================================  ===========
+north and south edges, outside the corner banks    150
+in front of each corner bank's pins                219.7
+front ends, between the two delay lines of a side  525.0
+centre, between P12 and P03                        300.0
+=================================================  ===========
+
+The north and south bands reach the centre through the 517.6 um gap between
+the corner banks, and the closest two macros are a delay line and a centre
+bank, about 188 um apart.
+
+.. figure:: ../runs/signoff/layout.png
+   :width: 60%
+
+   Layout of run FIGURE(layout_run), north up: corner banks in the four
+   corners, delay lines in the west and east columns, P03 and P12 in the
+   centre.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip is one flat level, so the whole static drop limit of 3% applies to it:
+36 mV on ``VDD`` and 36 mV on ``VSS`` at 1.2 V. Four ``VDD`` and four ``VSS``
+pads, one of each on every edge, feed the TopMetal1 and TopMetal2 core ring.
+The ring lines are 8 um wide and 5 um apart. The stripes are 4 um wide at a
+pitch of 75.6 um (20 rows), TopMetal1 running vertically and TopMetal2
+horizontally, and each cell row takes its Metal1 rail from the TopMetal1
+stripes above it. Each SRAM gets 2 um Metal5 straps at a 10 um pitch across its
+Metal4 supply pins, joined to the TopMetal1 stripes. TopMetal2 lines wider
+than 5 um that run beside another for over 50 um stand 5 um apart (rule
+TM2.bR), which the ring keeps. The sign-off's power
+estimate is FIGURE(core_power), and its static analysis gives a worst drop of
+FIGURE(ir_drop_vdd) on ``VDD`` and FIGURE(ir_drop_vss) on ``VSS`` (run
+FIGURE(final_run)).
 
 
 RTL freeze
