@@ -126,10 +126,10 @@ position  pad                 cell
 2297      ``IOVSS``           ``sg13g2_IOPadIOVss``
 ========  ==================  =======================
 
-Each lane's clock pad is the middle of its ten pads, so that its data and
-marker bonds are of similar length. Keep the same on the package and the
-board: route each lane's clock, data and marker as one group of matched
-length, because the capture window is set by the skew between them.
+Each lane's clock pad is the middle of its ten pads, so that the lane clock's
+spine to the nine capture registers is short. On the package and the board,
+route each lane's clock, data and marker as one group of matched length,
+because the capture window is set by the skew between them.
 
 Supplies
 --------
@@ -178,8 +178,11 @@ input transition               0.5 ns on every input
 ``scan_en``, ``test_mode``     held low
 =============================  =============================================
 
-The clock uncertainty is the whole allowance for the jitter of the clock
-sources, so the board's clocks must stay inside it. The lanes are SDR: the
+The clock uncertainty is the only allowance in the constraints for the jitter
+of the clock sources, so the board's clocks must stay inside it. The host's
+SPI clock is not related to ``core_clk``, so the 4.0 ns figures bound the
+board's delay only, and the protocol's limits are those of the section
+`SPI at 10 MHz`_. The lanes are SDR: the
 digitizer launches a sample on a rising edge of its forwarded clock, and the
 chip captures it at the next rising edge. The board therefore has to deliver
 every data and marker bit settled by 6.5 ns after the launching edge, and
