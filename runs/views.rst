@@ -85,6 +85,10 @@ The SPEF cut at a net boundary is read without a message, so only the
 annotation count finds it. The wrong-corner model is the fault that a model
 written with several corners loaded makes.
 
+The lane report's rule was run once with an ``openroad`` that only printed an
+error and exited 1. The rule removed the report and failed, and
+``make check-clock_report`` failed with it.
+
 F1: floorplan check on R6
 -------------------------
 
