@@ -469,9 +469,9 @@ The lane capture window follows from the board's timing. A bit is stable at
 the pin from 6.5 ns after the launching edge until the next edge, 3.5 ns, of
 which the uncertainty takes 0.3 ns for setup and 0.05 ns for hold. If a bit's
 path from its pin to its capture register is longer than the lane clock's path
-by an offset, the setup slack is 3.2 ns less the register's setup time and the
-offset, and the hold slack is the offset less the register's hold time and
-0.05 ns. Both must be positive at both corners, although pad delay roughly
+by an offset, the setup slack before OCV is 3.2 ns less the register's setup
+time and the offset, and the hold slack is the offset less the register's hold
+time and 0.05 ns. Both must be positive at both corners, although pad delay roughly
 doubles from fast to slow, so the offset is held small by matched delays, and
 every bit of a lane must have nearly the same offset: the window that the lane
 keeps is 3.15 ns less the setup and hold times and the spread of the offsets
