@@ -23,7 +23,10 @@ module bank #(
 
   localparam int HOST_WAIT = 5 * LAGS / 2 + 4;
 
-  logic        normalizer_active;
+  logic        normalizer_pending;
+  logic        normalizer_pending_write;
+  logic [8:0]  normalizer_pending_address;
+  logic [63:0] normalizer_pending_data;
   logic        normalizer_grant;
   logic        host_pending;
   logic [8:0]  host_pending_address;
@@ -42,6 +45,25 @@ module bank #(
   logic        host_read_in_array;
   logic [63:0] sram_read_data;
 
+  // Hold one normalizer request until served
+  // The acceptance reaches the normalizer one cycle after the grant, so the
+  // request that it still drives in that cycle is not taken again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      normalizer_pending         <= 1'b0;
+      normalizer_pending_write   <= 1'b0;
+      normalizer_pending_address <= '0;
+      normalizer_pending_data    <= '0;
+    end else if (normalizer_grant) begin
+      normalizer_pending <= 1'b0;
+    end else if (!normalizer_pending) begin
+      normalizer_pending         <= normalizer_request && !normalizer_accepted;
+      normalizer_pending_write   <= normalizer_write;
+      normalizer_pending_address <= normalizer_address;
+      normalizer_pending_data    <= normalizer_write_data;
+    end
+  end
+
   // Hold one host request until served
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,24 +78,21 @@ module bank #(
   end
 
   // Grant fold, then normalizer, then host
-  // Mask the normalizer request in the cycle after its grant, because the
-  // normalizer sees the registered acceptance only then.
-  assign normalizer_active = normalizer_request && !normalizer_accepted;
-  assign normalizer_grant  = normalizer_active && !fold_request;
-  assign host_grant        = host_pending && !fold_request && !normalizer_active;
+  assign normalizer_grant = normalizer_pending && !fold_request;
+  assign host_grant       = host_pending && !fold_request && !normalizer_pending;
 
   always_comb begin
-    select_enable  = fold_request || normalizer_active || host_pending;
+    select_enable  = fold_request || normalizer_pending || host_pending;
     select_write   = 1'b0;
     select_address = host_pending_address;
-    select_data    = normalizer_write_data;
+    select_data    = normalizer_pending_data;
     if (fold_request) begin
       select_write   = fold_write;
       select_address = fold_address;
       select_data    = fold_write_data;
-    end else if (normalizer_active) begin
-      select_write   = normalizer_write;
-      select_address = normalizer_address;
+    end else if (normalizer_pending) begin
+      select_write   = normalizer_pending_write;
+      select_address = normalizer_pending_address;
     end
   end
 
@@ -122,7 +141,7 @@ module bank #(
       host_read_valid          <= 1'b0;
     end else begin
       normalizer_accepted      <= normalizer_grant;
-      normalizer_read_launched <= normalizer_grant && !normalizer_write;
+      normalizer_read_launched <= normalizer_grant && !normalizer_pending_write;
       normalizer_read_in_array <= normalizer_read_launched;
       normalizer_read_valid    <= normalizer_read_in_array;
       host_read_launched       <= host_grant;
@@ -146,7 +165,13 @@ module bank #(
 
   normalizer_request_held : assert property (
     @(posedge clk) disable iff (!rst_n)
-    normalizer_active && !normalizer_grant |=> normalizer_request
+    normalizer_pending |-> normalizer_request && normalizer_write == normalizer_pending_write
+                           && normalizer_address == normalizer_pending_address
+  );
+
+  normalizer_taken_once : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(normalizer_grant) || $past(normalizer_grant, 2) |-> !normalizer_pending
   );
 
 endmodule

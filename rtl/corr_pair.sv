@@ -64,6 +64,11 @@ module corr_pair #(
   logic                      fold_done;
   logic [39:0]               fold_addend;
   logic [39:0]               fold_sum;
+  logic                      fold_first_copy;
+  logic [4:0]                fold_slot_copy;
+  logic [63:0]               fold_status_copy;
+  logic [4:0]                end_slot_copy;
+  logic [63:0]               end_status_copy;
 
   // Register the samples at the array
   always_ff @(posedge clk or negedge rst_n) begin
@@ -157,6 +162,26 @@ module corr_pair #(
     end
   end
 
+  // Copy the frame controls beside the pair
+  // Frame control drives these to all six pairs. A copy here, one cycle
+  // behind, splits that load. A fold reads them from two cycles after its
+  // block's last step, and an early end from the cycle after end_request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fold_first_copy  <= 1'b0;
+      fold_slot_copy   <= '0;
+      fold_status_copy <= '0;
+      end_slot_copy    <= '0;
+      end_status_copy  <= '0;
+    end else begin
+      fold_first_copy  <= fold_first;
+      fold_slot_copy   <= fold_slot;
+      fold_status_copy <= fold_status;
+      end_slot_copy    <= end_slot;
+      end_status_copy  <= end_status;
+    end
+  end
+
   assign fold_start = product_block_last;
   assign lag_write  = (engine_state == ENGINE_FOLD && fold_phase >= 3'd3)
                    || (engine_state == ENGINE_FIRST && fold_phase != 3'd0);
@@ -184,7 +209,7 @@ module corr_pair #(
       fold_phase   <= '0;
       word_index   <= '0;
     end else if (fold_start) begin
-      engine_state <= fold_first ? ENGINE_FIRST : ENGINE_FOLD;
+      engine_state <= fold_first_copy ? ENGINE_FIRST : ENGINE_FOLD;
       fold_phase   <= '0;
       word_index   <= '0;
     end else if (fold_done) begin
@@ -227,26 +252,26 @@ module corr_pair #(
   always_comb begin
     bank_request    = 1'b0;
     bank_write      = 1'b1;
-    bank_address    = {fold_slot, word_index};
+    bank_address    = {fold_slot_copy, word_index};
     bank_write_data = {24'd0, fold_addend};
     case (engine_state)
       ENGINE_FOLD: begin
         bank_request    = fold_phase != 3'd2;
         bank_write      = fold_phase >= 3'd3;
-        bank_address    = {fold_slot, word_index[3:1], fold_phase == 3'd1 || fold_phase == 3'd4};
+        bank_address    = {fold_slot_copy, word_index[3:1], fold_phase == 3'd1 || fold_phase == 3'd4};
         bank_write_data = {24'd0, fold_sum};
       end
       ENGINE_FIRST: begin
         bank_request = 1'b1;
         if (fold_phase == 3'd0) begin
-          bank_address    = {fold_slot, STATUS_WORD};
-          bank_write_data = fold_status;
+          bank_address    = {fold_slot_copy, STATUS_WORD};
+          bank_write_data = fold_status_copy;
         end
       end
       ENGINE_STATUS: begin
         bank_request    = 1'b1;
-        bank_address    = {end_slot, STATUS_WORD};
-        bank_write_data = end_status;
+        bank_address    = {end_slot_copy, STATUS_WORD};
+        bank_write_data = end_status_copy;
       end
       default: begin
         bank_request = 1'b0;

@@ -67,7 +67,7 @@ module xcorr_back #(
   logic [5:0]       bank_host_request;
   logic [5:0]       bank_host_read_valid;
   logic [5:0][63:0] bank_read_data;
-  logic [2:0]       host_pair_held;
+  logic [63:0]      bank_host_data;
   logic             host_pair_unused;
 
   // Control runs and frames
@@ -423,9 +423,20 @@ module xcorr_back #(
     end
   end
 
-  assign normalizer_accepted   = bank_normalizer_accepted[normalizer_pair];
-  assign normalizer_read_valid = bank_normalizer_read_valid[normalizer_pair];
-  assign normalizer_read_data  = bank_read_data[normalizer_pair][39:0];
+  // Collect the answers from the bank registers
+  // Only the bank that holds the normalizer's request answers it, so the
+  // answers are ORed and the normalizer's pair select stays off this path.
+  always_comb begin
+    normalizer_read_data = '0;
+    for (int pair = 0; pair < 6; pair++) begin
+      if (bank_normalizer_read_valid[pair]) begin
+        normalizer_read_data |= bank_read_data[pair][39:0];
+      end
+    end
+  end
+
+  assign normalizer_accepted   = |bank_normalizer_accepted;
+  assign normalizer_read_valid = |bank_normalizer_read_valid;
 
   // Route host reads, answering an unused pair index with zeros
   always_comb begin
@@ -434,22 +445,27 @@ module xcorr_back #(
     end
   end
 
+  always_comb begin
+    bank_host_data = '0;
+    for (int pair = 0; pair < 6; pair++) begin
+      if (bank_host_read_valid[pair]) begin
+        bank_host_data |= bank_read_data[pair];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      host_pair_held   <= '0;
       host_pair_unused <= 1'b0;
       host_read_valid  <= 1'b0;
       host_read_data   <= '0;
     end else begin
-      if (host_read) begin
-        host_pair_held <= host_pair;
-      end
       host_pair_unused <= host_read && host_pair > 3'd5;
       host_read_valid  <= host_pair_unused || (|bank_host_read_valid);
       if (host_pair_unused) begin
         host_read_data <= '0;
       end else if (|bank_host_read_valid) begin
-        host_read_data <= bank_read_data[host_pair_held];
+        host_read_data <= bank_host_data;
       end
     end
   end
