@@ -30,6 +30,8 @@ module corr_pair #(
   localparam logic [3:0] STATUS_WORD = 4'd15;
   localparam logic [3:0] LAST_WORD = 4'(LAGS - 1);
   localparam logic [3:0] LAST_PAIR_BASE = 4'(LAGS - 2);
+  localparam logic [63:0] FOLD_STATUS_FIELDS = {16'h0000, 8'hFF, 8'h00, 32'hFFFF_FFFF};
+  localparam logic [63:0] END_STATUS_FIELDS  = {16'h0000, 8'hFF, 8'h0F, 32'hFFFF_FFFF};
 
   typedef enum logic [1:0] {
     ENGINE_IDLE,
@@ -166,6 +168,8 @@ module corr_pair #(
   // Frame control drives these to all six pairs. A copy here, one cycle
   // behind, splits that load. A fold reads them from two cycles after its
   // block's last step, and an early end from the cycle after end_request.
+  // Only the fields that frame control sets are copied, since synthesis
+  // would keep a flop behind each constant bit of the source.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_first_copy  <= 1'b0;
@@ -176,9 +180,9 @@ module corr_pair #(
     end else begin
       fold_first_copy  <= fold_first;
       fold_slot_copy   <= fold_slot;
-      fold_status_copy <= fold_status;
+      fold_status_copy <= fold_status & FOLD_STATUS_FIELDS;
       end_slot_copy    <= end_slot;
-      end_status_copy  <= end_status;
+      end_status_copy  <= end_status & END_STATUS_FIELDS;
     end
   end
 
