@@ -24,7 +24,6 @@
     "rtl/xcorr_core.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
-    "rtl/pad_tristate_out.sv",
     "rtl/xcorr_chip.sv"
   ],
   "inc": [],

@@ -7,7 +7,6 @@ module spi_slave (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_oe,
   output logic [7:0]  register_address,
   output logic        register_write,
   output logic [31:0] register_write_data,
@@ -277,18 +276,14 @@ module spi_slave (
     end
   end
 
-  // Drive the output registers
+  // Drive the output register
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      spi_miso    <= 1'b0;
-      spi_miso_oe <= 1'b0;
-    end else begin
-      spi_miso_oe <= selected;
-      if (!selected) begin
-        spi_miso <= 1'b0;
-      end else if (bit_sent) begin
-        spi_miso <= transmit_byte[7];
-      end
+      spi_miso <= 1'b0;
+    end else if (!selected) begin
+      spi_miso <= 1'b0;
+    end else if (bit_sent) begin
+      spi_miso <= transmit_byte[7];
     end
   end
 
@@ -306,9 +301,6 @@ module spi_slave (
 
   miso_hold: assert property (@(posedge core_clk) disable iff (!core_rst_n)
     $changed(spi_miso) |-> ($past(spi_miso, 1) == $past(spi_miso, 2)) && ($past(spi_miso, 2) == $past(spi_miso, 3)));
-
-  miso_oe_hold: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-    $changed(spi_miso_oe) |-> ($past(spi_miso_oe, 1) == $past(spi_miso_oe, 2)) && ($past(spi_miso_oe, 2) == $past(spi_miso_oe, 3)));
 
   // Track a bank fetch for the check below
   always_ff @(posedge core_clk or negedge core_rst_n) begin

@@ -37,7 +37,6 @@ module xcorr_chip #(
   logic            spi_cs_n_pad;
   logic            spi_mosi_pad;
   logic            spi_miso_core;
-  logic            spi_miso_oe;
   logic            irq_core;
   logic            scan_en_pad;
   logic            test_mode_pad;
@@ -143,10 +142,12 @@ module xcorr_chip #(
     .core (spi_mosi_pad)
   );
 
-  pad_tristate_out u_pad_spi_miso (
-    .core   (spi_miso_core),
-    .enable (spi_miso_oe),
-    .pad    (spi_miso)
+  // Drive spi_miso at all times, low while deselected
+  // The tristate pads' delay tables end at 10 pF, below the board's load with
+  // the pad's own pin, while the plain 16 mA pad's reach 15 pF.
+  pad_out #(.STRONG(1'b1)) u_pad_spi_miso (
+    .core (spi_miso_core),
+    .pad  (spi_miso)
   );
 
   pad_out #(.STRONG(1'b1)) u_pad_irq (
@@ -213,7 +214,6 @@ module xcorr_chip #(
     .spi_cs_n    (spi_cs_n_pad),
     .spi_mosi    (spi_mosi_pad),
     .spi_miso    (spi_miso_core),
-    .spi_miso_oe (spi_miso_oe),
     .irq         (irq_core)
   );
 

@@ -16,7 +16,6 @@ module xcorr_core #(
   input  logic            spi_cs_n,
   input  logic            spi_mosi,
   output logic            spi_miso,
-  output logic            spi_miso_oe,
   output logic            irq
 );
 
@@ -153,7 +152,6 @@ module xcorr_core #(
     .spi_cs_n            (spi_cs_n),
     .spi_mosi            (spi_mosi),
     .spi_miso            (spi_miso),
-    .spi_miso_oe         (spi_miso_oe),
     .register_address    (register_address),
     .register_write      (register_write),
     .register_write_data (register_write_data),
