@@ -22,8 +22,8 @@ port                  dir    pad cell                 function
 ``spi_sclk``          in     ``sg13g2_IOPadIn``       SPI clock, mode 0, up to 10 MHz
 ``spi_cs_n``          in     ``sg13g2_IOPadIn``       SPI chip select, active low
 ``spi_mosi``          in     ``sg13g2_IOPadIn``       SPI data in
-``spi_miso``          out    ``sg13g2_IOPadTriOut16mA``  SPI data out, driven only while
-                                                      ``spi_cs_n`` is low
+``spi_miso``          out    ``sg13g2_IOPadOut16mA``  SPI data out, always driven, low
+                                                      while ``spi_cs_n`` is high
 ``irq``               out    ``sg13g2_IOPadOut16mA``  interrupt, active high
 ``scan_en``           in     ``sg13g2_IOPadIn``       scan shift enable
 ``test_mode``         in     ``sg13g2_IOPadIn``       test mode (reset bypass)
@@ -64,8 +64,7 @@ last ``spi_sclk`` fall to ``spi_cs_n`` rise       50 ns min
 ``spi_mosi`` setup before ``spi_sclk`` rise       10 ns min
 ``spi_mosi`` hold after ``spi_sclk`` rise         40 ns min
 ``spi_miso`` valid after ``spi_sclk`` fall        40 ns max
-``spi_miso`` driven after ``spi_cs_n`` fall       40 ns max
-``spi_miso`` released after ``spi_cs_n`` rise     40 ns max
+``spi_miso`` low after ``spi_cs_n`` rise          40 ns max
 ``spi_cs_n`` high after ``rst_n`` rises           30 ns min
 ================================================  =========
 
@@ -91,8 +90,12 @@ earlier writes nothing.
 is received, and its 32 bits follow. If the host keeps clocking, the
 next address follows, and so on. Reads have no side effects.
 
-While ``spi_cs_n`` is high the slave holds ``spi_miso`` low internally, so the
-first bit of a response never repeats the previous transaction's last bit.
+While ``spi_cs_n`` is high the chip drives ``spi_miso`` low, so the first bit
+of a response never repeats the previous transaction's last bit. The pin is
+never released, because the tristate pads' delay tables end at 10 pF, below the
+board's load. A board that shares MISO between several slaves must put a
+tristate buffer, enabled by ``spi_cs_n``, between ``spi_miso`` and the shared
+line.
 
 **Read bank.** The pair index is 0 to 5 (P01, P02, P03, P12, P13, P23), the word
 address is 9 bits (bit 0 of the high byte and the low byte, ``16 slot + word``).

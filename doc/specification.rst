@@ -351,7 +351,13 @@ Bank schedule
 -------------
 
 A bank has one port, which serves three requesters with fixed priority: the
-fold engine, then the normalizer, then the host.
+fold engine, then the normalizer, then the host. The normalizer and the host
+sit across the die from most banks, so each bank first takes their requests
+(request, write flag, address and write data) into registers of its own and
+arbitrates only on these and on the fold request of its own pair, which is
+placed beside it. The acceptance, the read-valid flags and the read data leave
+the bank from registers, and no path runs from a bank's request inputs to its
+outputs within a cycle.
 
 A fold reads and writes each lag word, in the order read, read, free, write,
 write for each pair of lags. The read data is registered at the SRAM's output,
@@ -359,16 +365,28 @@ and the 40-bit add goes into the launch register of the SRAM's data input in
 the next cycle, so a pair of lags takes five cycles and a fold ``5 LAGS / 2``
 cycles, of which ``2 LAGS`` use the port. The free cycles go to the normalizer
 or the host. The first fold of a frame writes ``LAGS`` words without reading
-plus the status word. Folds come at most once every 32 core cycles. The
-normalizer uses about two accesses per division of about 57 cycles. A host read
-therefore waits at most ``5 LAGS / 2 + 4`` core cycles (19 cycles or 162 ns at
-``LAGS = 6``), and the SPI bank read command has a dummy byte of 800 ns at
-10 MHz between its address and its first data bit.
+plus the status word. Folds come at most once every 32 core cycles.
+
+The bank registers a normalizer request one cycle after the normalizer raises
+it and grants it from that register, and the acceptance reaches the normalizer
+one cycle after the grant. A normalizer access therefore takes three cycles,
+and a bank grants the normalizer at most once in three cycles. The normalizer
+sends at most three accesses in a row to one bank (means, index and first read,
+a result and the next read, or the last result and the status) and then divides
+for about 59 cycles. A host read is held at the bank in the same way and waits
+only for fold cycles and for these normalizer grants. The wait is longest when
+a fold's free cycles all go to the normalizer and an early end's status write
+follows the fold. A host read therefore waits at most ``5 LAGS / 2 + 4`` core
+cycles (19 cycles or 162 ns at ``LAGS = 6``), and the SPI bank read command has
+a dummy byte of 800 ns at 10 MHz between its address and its first data bit.
 
 The normalizer performs ``6 LAGS`` divisions per frame, plus two metadata
-writes and a status write per bank, in about 3,550 core cycles at
-``LAGS = 10`` and 2,100 at ``LAGS = 6``. The shortest frame (128 folds, 4,096 steps) lasts 4,818 core
-cycles at full rate, so a frame is always normalized before the next one ends.
+writes and a status write per bank. Counted from its states, without waits for
+folds, a bank takes ``26 + 58 LAGS`` core cycles, plus two for each negative
+result, so a frame takes 2,244 to 2,316 core cycles at ``LAGS = 6`` and 3,636
+to 3,756 at ``LAGS = 10``. The shortest frame (128 folds, 4,096 steps) lasts 4,818
+core cycles at full rate, so a frame is always normalized before the next one
+ends.
 
 At 10 MHz the host needs about 400 µs to read one frame. It can read every
 frame only when frames are at least about 2,048 folds (655 µs) long. Shorter
@@ -590,7 +608,39 @@ The RTL is frozen at its state of commit ``e537280``, the last change to
 measures the cells and macros of the scan netlist over the core inside the pad
 ring with ``scripts/utilization.py`` and holds them to 52% within one point
 (51.28%). A later RTL change needs a reason from a report, a review finding or
-a failing test, and is listed here with that reason. None has been made.
+a failing test, and is listed here with that reason.
+
+=============================================  ==========================================
+change                                         reason
+=============================================  ==========================================
+Each bank registers the normalizer's request,  Run R6 fails ``core_clk`` setup by
+write flag, address and write data before      -1.808 ns at the slow corner on 34
+arbitration. The normalizer's acceptance,      endpoints. Its worst paths run from
+read-valid flag and read data are ORed from    ``u_pair_p13.engine_state`` through the
+the bank registers instead of being selected   bank's request select into
+by the normalizer's pair register. A           ``u_bank_p13.launch_data``, on select nets
+normalizer access takes three cycles instead   with a 5 ns slew. Before R6's ECO the
+of two (see `Bank schedule`_).                 worst paths ran from the normalizer's bank
+                                               select through the six banks' read-valid
+                                               flags back into the normalizer, to the
+                                               banks and back in one cycle.
+Each pair keeps a copy of ``fold_first``,      In R6 ``u_frame_ctrl.fold_status[3]``
+``fold_slot``, ``fold_status``, ``end_slot``   drives 840 fF against its 600 fF limit,
+and ``end_status``, one cycle behind frame     with its neighbours over the limit too,
+control.                                       because it reaches all six pairs.
+``spi_miso`` is driven by                      In R6 the ``spi_miso`` pad pin carries
+``sg13g2_IOPadOut16mA`` at all times, low      10.25 pF (the board's 10 pF and the
+while ``spi_cs_n`` is high, in place of        tristate pad's own 0.25 pF), while the
+``sg13g2_IOPadTriOut16mA``.                    tristate and bidirectional pads' delay
+                                               tables end at 10 pF. The plain 16 mA
+                                               pad's tables reach 15 pF.
+=============================================  ==========================================
+
+These changes add 1,020 flip-flops (75 in each bank and 95 in each pair) and
+remove four (the back end's held host pair and the ``spi_miso`` output
+enable). The outline stays fixed. On the scan netlist of these changes ``make
+check-outline`` measures 1,049,681 um² of cells and 52.93% of the core, inside
+the 52% within one point but with 0.07 points left.
 
 Scan
 ----
