@@ -50,14 +50,23 @@ module bank #(
   // request that it still drives in that cycle is not taken again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      normalizer_pending         <= 1'b0;
+      normalizer_pending <= 1'b0;
+    end else if (normalizer_grant) begin
+      normalizer_pending <= 1'b0;
+    end else begin
+      normalizer_pending <= normalizer_request && !normalizer_accepted;
+    end
+  end
+
+  // Register the request fields without an enable
+  // The normalizer holds them until it sees the acceptance, which comes after
+  // the grant, so the registers match the request whenever it is pending.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       normalizer_pending_write   <= 1'b0;
       normalizer_pending_address <= '0;
       normalizer_pending_data    <= '0;
-    end else if (normalizer_grant) begin
-      normalizer_pending <= 1'b0;
-    end else if (!normalizer_pending) begin
-      normalizer_pending         <= normalizer_request && !normalizer_accepted;
+    end else begin
       normalizer_pending_write   <= normalizer_write;
       normalizer_pending_address <= normalizer_address;
       normalizer_pending_data    <= normalizer_write_data;
@@ -167,6 +176,7 @@ module bank #(
     @(posedge clk) disable iff (!rst_n)
     normalizer_pending |-> normalizer_request && normalizer_write == normalizer_pending_write
                            && normalizer_address == normalizer_pending_address
+                           && normalizer_write_data == normalizer_pending_data
   );
 
   normalizer_taken_once : assert property (

@@ -438,6 +438,13 @@ module xcorr_back #(
   assign normalizer_accepted   = |bank_normalizer_accepted;
   assign normalizer_read_valid = |bank_normalizer_read_valid;
 
+  // Check that one bank at most answers each requester
+  answers_single : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    $onehot0(bank_normalizer_accepted) && $onehot0(bank_normalizer_read_valid)
+    && $onehot0(bank_host_read_valid)
+  );
+
   // Route host reads, answering an unused pair index with zeros
   always_comb begin
     for (int pair = 0; pair < 6; pair++) begin
