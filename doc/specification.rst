@@ -374,11 +374,11 @@ and a bank grants the normalizer at most once in three cycles. The normalizer
 sends at most three accesses in a row to one bank (means, index and first read,
 a result and the next read, or the last result and the status) and then divides
 for about 59 cycles. A host read is held at the bank in the same way and waits
-only for fold cycles and for these normalizer grants. The wait is longest when
-a fold's free cycles all go to the normalizer and an early end's status write
-follows the fold. A host read therefore waits at most ``5 LAGS / 2 + 4`` core
-cycles (19 cycles or 162 ns at ``LAGS = 6``), and the SPI bank read command has
-a dummy byte of 800 ns at 10 MHz between its address and its first data bit.
+only for fold cycles and for these normalizer grants, so it waits longest when
+the normalizer takes every free cycle of a fold. A host read therefore waits at
+most ``5 LAGS / 2 + 4`` core cycles (19 cycles or 162 ns at ``LAGS = 6``), and
+the SPI bank read command has a dummy byte of 800 ns at 10 MHz between its
+address and its first data bit.
 
 The normalizer performs ``6 LAGS`` divisions per frame, plus two metadata
 writes and a status write per bank. Counted from its states, without waits for
@@ -636,7 +636,8 @@ while ``spi_cs_n`` is high, in place of        tristate pad's own 0.25 pF), whil
                                                pad's tables reach 15 pF.
 =============================================  ==========================================
 
-These changes add 1,020 flip-flops (75 in each bank and 95 in each pair) and
+The host's request was already held at the bank, so the host's wait and read
+latency are unchanged. These changes add 1,020 flip-flops (75 in each bank and 95 in each pair) and
 remove four (the back end's held host pair and the ``spi_miso`` output
 enable). The outline stays fixed. On the scan netlist of these changes ``make
 check-outline`` measures 1,049,681 um² of cells and 52.93% of the core, inside
