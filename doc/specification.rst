@@ -640,8 +640,9 @@ The host's request was already held at the bank, so the host's wait and read
 latency are unchanged. These changes add 1,020 flip-flops (75 in each bank and 95 in each pair) and
 remove four (the back end's held host pair and the ``spi_miso`` output
 enable). The outline stays fixed. On the scan netlist of these changes ``make
-check-outline`` measures 1,049,681 um² of cells and 52.93% of the core, inside
-the 52% within one point but with 0.07 points left.
+check-outline`` measures 1,043,647 um² of cells (65,522 um² more than the
+frozen RTL) and 52.79% of the core, inside 52% within one point with 0.21
+points left.
 
 Scan
 ----
