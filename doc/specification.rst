@@ -602,9 +602,9 @@ than 5 um that run beside another for over 50 um stand 5 um apart (rule TM2.bR).
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at its state of commit ``e537280``, the last change to
-``rtl/``. The outline is fixed from it: core side 2,086.56 um and die
-2,786 um, set as ``CORE_SIDE`` in the Makefile. ``make check-outline``
+The RTL was frozen at its state of commit ``e537280``, and the outline is
+fixed from it: core side 2,086.56 um and die 2,786 um, set as ``CORE_SIDE`` in
+the Makefile. ``make check-outline``
 measures the cells and macros of the scan netlist over the core inside the pad
 ring with ``scripts/utilization.py`` and holds them to 52% within one point
 (51.28%). A later RTL change needs a reason from a report, a review finding or
@@ -637,12 +637,12 @@ while ``spi_cs_n`` is high, in place of        tristate pad's own 0.25 pF), whil
 =============================================  ==========================================
 
 The host's request was already held at the bank, so the host's wait and read
-latency are unchanged. These changes add 1,020 flip-flops (75 in each bank and 95 in each pair) and
-remove four (the back end's held host pair and the ``spi_miso`` output
-enable). The outline stays fixed. On the scan netlist of these changes ``make
-check-outline`` measures 1,043,647 um² of cells (65,522 um² more than the
-frozen RTL) and 52.79% of the core, inside 52% within one point with 0.21
-points left.
+latency are unchanged. These changes add 1,020 flip-flops (75 in each bank and
+95 in each pair) and remove four (the back end's held host pair and the
+``spi_miso`` output enable). The outline stays fixed. On the scan netlist of
+these changes ``make check-outline`` measures 1,043,647 um² of cells (65,522
+um² more than the frozen RTL) and 52.79% of the core, inside 52% within one
+point with 0.21 points left.
 
 Scan
 ----
