@@ -64,7 +64,7 @@ set_output_delay -clock core_clk -min 0.0 $host_outputs
 set_multicycle_path -setup 3 -from $host_inputs -to [get_clocks core_clk]
 set_multicycle_path -hold 2 -from $host_inputs -to [get_clocks core_clk]
 
-# The spi_miso, spi_miso_oe and irq registers change at most once in three core
+# The spi_miso and irq registers change at most once in three core
 # cycles, which the RTL asserts. Give the outputs three core cycles.
 set_multicycle_path -setup 3 -to $host_outputs
 set_multicycle_path -hold 2 -to $host_outputs

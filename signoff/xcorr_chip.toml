@@ -123,5 +123,5 @@ input_ns = [0.0, 4.0]
 # The output pads' own Liberty limits lie below the board's 10 pF, while
 # their delay tables reach it, so their outside pins are held to the SDC's load.
 [[timing.macro_pin]]
-name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "g_scan[0].u_pad_scan_out.g_4ma.u_cell/pad", "g_scan[1].u_pad_scan_out.g_4ma.u_cell/pad", "g_scan[2].u_pad_scan_out.g_4ma.u_cell/pad"]
+name = ["u_pad_irq.g_16ma.u_cell/pad", "u_pad_spi_miso.g_16ma.u_cell/pad", "g_scan[0].u_pad_scan_out.g_4ma.u_cell/pad", "g_scan[1].u_pad_scan_out.g_4ma.u_cell/pad", "g_scan[2].u_pad_scan_out.g_4ma.u_cell/pad"]
 reason = "board load of 10 pF on each output pad, beyond the pad's Liberty capacitance limit but inside its delay tables"
