@@ -231,3 +231,101 @@ Cases found on the plan while the specification was written
        cycles measured against the limit of 20) and an operand register in
        the delay model, whose updates are 100 steps apart
      - bench ``latency``; placed timing in ``runs/``
+
+Cases on the changes after RTL freeze
+-------------------------------------
+
+The changes listed in the specification's RTL-freeze section (bank request
+registers, the pairs' copies of the fold status, the always-driven
+``spi_miso``) were read against the requirements and the changed
+specification, case by case, before the routed run that judges them. No case
+breaks the RTL. Where a case is covered by nothing yet, the last column says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - case
+     - severity
+     - finding and fix
+     - covered by
+   * - 27
+     - A dark or saturated pair skips the division, so its reads and results
+       reach the bank about 7 and 3 cycles apart with no 59-cycle gap, against
+       the schedule's argument for the host wait bound
+     - low
+     - The bound holds, since a read needs 7 cycles before its result and free
+       fold cycles are 5 apart, so the normalizer takes at most two of any
+       three free cycles. The bank schedule now states the saturation path,
+       and its frame times are upper bounds
+     - assertion ``host_wait_bounded`` in every run, bench ``dark_channel``;
+       no run times a host read while a dark pair is normalized
+   * - 28
+     - ``spi_miso`` follows ``spi_sclk`` through two synchronizer stages and
+       its output register, up to three core cycles (25.5 ns), plus the input
+       pad, the clock insertion and the output pad into 10 pF, against the
+       interface's 40 ns after the falling ``spi_sclk``
+     - medium
+     - Unproven. The constraints time the output as a three-cycle path against
+       a 4.0 ns board delay, which does not bound the time from the falling
+       ``spi_sclk``. The path was the same with the tristate pad
+     - open; the bench checks 40 ns on the RTL without pad delays
+   * - 29
+     - A board that wires a shared MISO line straight to ``spi_miso`` fights
+       the always-driven pad while another slave is selected
+     - medium
+     - The interface document and the integration guide ask for a tristate
+       buffer enabled by ``spi_cs_n``, whose delay counts against the host's
+       margin (5 ns at the shortest clock low time)
+     - documents only
+   * - 30
+     - The fold request still comes from the pair's engine state and drives
+       the bank's select into ``launch_data``, the end point of R6's worst
+       paths
+     - medium
+     - The select now sees only registers of the bank and its own pair, which
+       is placed beside it
+     - routed timing of the next run in ``runs/``
+   * - 31
+     - A pair's fold status copy is one cycle behind frame control at a frame
+       boundary
+     - low
+     - Holds. The fields are valid one cycle after the block's last step,
+       the copy one cycle later, and the fold starts a cycle after that. The
+       pair reads the copy on every fold cycle, which is safe because frame
+       control holds the fields for 32 steps
+     - bench ``ring`` and ``loss_in_fold``
+   * - 32
+     - A fold in the cycle after a normalizer grant, and a normalizer write
+       followed by a read of the next word
+     - low
+     - Holds. The two reads reach the bank's read register a cycle apart, and
+       a write commits in its launch cycle, at least 3 cycles before the next
+       normalizer access
+     - assertions ``normalizer_request_held``, ``normalizer_taken_once`` and
+       ``read_answered``; bench ``fold_read``, ``loss_in_fold``
+   * - 33
+     - A host read during a frame end, while the normalizer and the early-end
+       status write compete for the port
+     - low
+     - Holds at about 17 cycles against the bound of 19. The normalizer goes
+       first, so the host reads the new status
+     - assertion ``host_wait_bounded``, bench ``fold_read``; no run reads a
+       bank during a frame's first fold while the previous frame is
+       normalized
+   * - 34
+     - Two banks answering one requester in the same cycle, now that the
+       answers are ORed
+     - low
+     - Holds. The normalizer changes bank only after its status write is
+       accepted, and the host fetches one word at a time
+     - assertion ``answers_single`` in every run
+   * - 35
+     - ``rst_n`` while a normalizer or host request is pending
+     - low
+     - Holds. The banks, normalizer, pairs and SPI slave share the core reset,
+       and ``spi_miso`` resets low
+     - bench ``resets``; its ``spi_miso`` level checks are off for the one
+       transfer that spans ``rst_n``

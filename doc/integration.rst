@@ -56,7 +56,7 @@ position  pad                 cell
 376       ``spi_sclk``        ``sg13g2_IOPadIn``
 488       ``spi_cs_n``        ``sg13g2_IOPadIn``
 600       ``spi_mosi``        ``sg13g2_IOPadIn``
-712       ``spi_miso``        FIGURE(spi_miso_pad)
+712       ``spi_miso``        ``sg13g2_IOPadOut16mA``
 824       ``rst_n``           ``sg13g2_IOPadIn``
 936       ``core_clk``        ``sg13g2_IOPadIn``
 1033      ``lane1_data[0]``   ``sg13g2_IOPadIn``
@@ -237,10 +237,14 @@ The SPI slave uses mode 0, at up to 10 MHz, and is oversampled in
 ``core_clk``. Its timing limits (clock high and low times, chip select setup
 and hold, data setup and hold, output valid) are given in the interface
 document's section *SPI*. At 10 MHz, ``spi_miso`` is valid at most 40 ns after
-the falling edge of ``spi_sclk``, which leaves 10 ns before the host samples it
-at the next rising edge, for the board's delay and the host's setup time.
-Whether ``spi_miso`` is released while ``spi_cs_n`` is high depends on its pad,
-FIGURE(spi_miso_pad). ``irq`` is driven at all times, and an event reaches the
+the falling edge of ``spi_sclk``. The interface allows a clock low time of
+45 ns, which leaves 5 ns before the host samples it at the next rising edge
+for the board's delay and the host's setup time, so run the host's clock with
+a longer low time where the board is slow. ``spi_miso`` is driven at all times
+and is low while ``spi_cs_n`` is high. A board that shares MISO between several
+slaves must put a tristate buffer, enabled by ``spi_cs_n``, between the pin and
+the shared line, and its delay counts against the same margin. ``irq`` is
+driven at all times, and an event reaches the
 pin up to three core cycles late.
 
 Test mode and scan

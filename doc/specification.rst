@@ -373,7 +373,11 @@ one cycle after the grant. A normalizer access therefore takes three cycles,
 and a bank grants the normalizer at most once in three cycles. The normalizer
 sends at most three accesses in a row to one bank (means, index and first read,
 a result and the next read, or the last result and the status) and then divides
-for about 59 cycles. A host read is held at the bank in the same way and waits
+for about 59 cycles. A word whose divisor is zero or whose quotient saturates
+skips the division, so on such a pair the reads and results follow each other
+about 7 and 3 cycles apart. A read still needs at least 7 cycles before its
+result, and free fold cycles are 5 apart, so the normalizer takes at most two
+of any three free cycles in either case. A host read is held at the bank in the same way and waits
 only for fold cycles and for these normalizer grants, so it waits longest when
 the normalizer takes every free cycle of a fold. A host read therefore waits at
 most ``5 LAGS / 2 + 4`` core cycles (19 cycles or 162 ns at ``LAGS = 6``), and
@@ -383,7 +387,7 @@ address and its first data bit.
 The normalizer performs ``6 LAGS`` divisions per frame, plus two metadata
 writes and a status write per bank. Counted from its states, without waits for
 folds, a bank takes ``26 + 58 LAGS`` core cycles, plus two for each negative
-result, so a frame takes 2,244 to 2,316 core cycles at ``LAGS = 6`` and 3,636
+result, so a frame takes at most 2,244 to 2,316 core cycles at ``LAGS = 6`` and 3,636
 to 3,756 at ``LAGS = 10``. The shortest frame (128 folds, 4,096 steps) lasts 4,818
 core cycles at full rate, so a frame is always normalized before the next one
 ends.
