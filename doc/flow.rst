@@ -93,10 +93,41 @@ clock gate named, since a gated net left out gets no tree. The SRAM clock pins
 are detached first: the tree builder gives macros a shallow tree of their own,
 which clocked the SRAMs about 1.2 ns ahead of the registers (run R3).
 ``flow/clock_balance.tcl`` then balances the tree at the slow corner. It
-splits clock nets over fanout 8, evens out the leaves, measures each clock
-gate's own latency, and feeds every gate and SRAM pin from the trunk or the
-register tree through a hub and a tail of buffers sized so that each group's
-arrivals centre within 0.05 ns of the registers'. The stage then reads the
+holds only what the tree builder's own options cannot do. Each part and what
+it adds:
+
+=========================  ==================================================
+part                       what it adds over the tree builder
+=========================  ==================================================
+SRAM clock pins detached   The builder puts every macro on a shallow tree of
+                           its own, and no option merges macros into the
+                           register tree. The pins are hung on the register
+                           tree after balancing (SRAMs 1.2 ns early in R3).
+fanout split               The builder joins up to 16 branches at one point
+                           of a small region. Its clustering options bound
+                           leaves only, and the kit's fanout limit of 8 binds
+                           every clock net.
+leaf evening               Leaf buffers that drive different wire lengths
+                           arrive apart. ``-balance_levels`` keeps the
+                           number of levels alike across gates, not the
+                           delay of the last one.
+gate latency and hubs      The builder balances a gated branch coarsely
+                           (``core_clk`` skew of 1.48 ns in R2), and with
+                           ``-clk_nets`` it does not balance gated branches at
+                           all. Every clock gate and SRAM is fed from the
+                           trunk or the register tree through a hub and a
+                           tail of buffers, so that each group's arrivals
+                           centre within 0.05 ns of the registers'.
+register tree delay        Where the trunk cannot reach a far gate's hub in
+                           time, the register tree is delayed behind the
+                           trunk. No option of the builder trades the
+                           register tree's insertion for a gate's.
+reports                    Arrivals of each clock over registers and SRAM
+                           pins, by gated group, for the tree, the routed
+                           clock nets and the final layout.
+=========================  ==================================================
+
+The stage then reads the
 constraints again with ``clock_tree_built`` set, so that clocks are
 propagated and port delays follow the tree, and repairs setup at both
 corners. Before hold repair, two ``sg13g2_dlygate4sd3_1`` cells are put ahead
@@ -120,7 +151,13 @@ timing repair on nets rerouted in between stopped on a net with disconnected
 segments (GRT-0267). The stage then repairs antennas with ``sg13g2_antennanp``
 diodes, fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` before
 detailed routing (decap cells break rule M1.b), and routes in detail on
-Metal2 to Metal5, and counts the nets that break the antenna rule. It writes
+Metal2 to Metal5, and counts the nets that break the antenna rule. Clock nets
+carry a non-default rule of double spacing (0.42 um on Metal2 to Metal5),
+which halves their coupling to neighbouring signal wires. They are routed in
+detail first, while every other signal pin is taken off its net, because the
+detailed router has no net filter. Their arrivals are then measured on
+extracted clock wires, and the signal nets are routed around the finished
+clock wires. It writes
 ``routed.odb``, then extracts parasitics and reports slack at both corners.
 
 Routed timing is read from extracted parasitics in the same way as the

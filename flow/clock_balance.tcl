@@ -913,3 +913,42 @@ proc report_clock_nets {} {
   puts [format "cts: largest clock pin slew %.3f ns at the slow corner (%s)" $slew $worst_pin]
 }
 
+
+# Report clock arrivals at the sinks that skew is judged on
+# core_clk is judged over its registers and SRAM clock pins, each lane clock
+# over its registers. Clock gates are left out, since they are fed early on
+# purpose. The figures are the latest arrivals, those of the slow corner.
+proc report_clock_arrivals {stage label} {
+  set block [ord::get_db_block]
+  foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
+    set iterms {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered -cells] -filter "direction == input && is_clock"] {
+      lappend iterms [sta::sta_to_db_pin $pin]
+    }
+    if {$clock eq "core_clk"} {
+      foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach mterm {A_CLK B_CLK} {
+          set iterm [$inst findITerm $mterm]
+          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend iterms $iterm
+          }
+        }
+      }
+    }
+    set arrivals {}
+    foreach iterm $iterms {
+      set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "report_clock_arrivals: no arrivals on $clock"
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "%s: %s, %s: %d sinks, latest arrival %.3f to %.3f ns, spread %.3f ns" \
+      $stage $label $clock [llength $arrivals] $low $high [expr {$high - $low}]]
+  }
+}

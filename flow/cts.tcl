@@ -6,6 +6,7 @@ read_db $build/place.odb
 set_dont_use $dont_use_cells
 read_constraints $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
@@ -133,6 +134,7 @@ foreach clock {core_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
 }
 report_core_groups $core_root
 report_clock_nets
+report_clock_arrivals cts tree
 
 # Report lane capture windows
 source [file dirname [info script]]/lanes.tcl

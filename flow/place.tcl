@@ -7,6 +7,7 @@ read_db $build/pdn.odb
 set_dont_use $dont_use_cells
 read_constraints $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

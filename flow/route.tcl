@@ -7,11 +7,13 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set block [ord::get_db_block]
 
 # Keep the lane delays as drawn
 source [file dirname [info script]]/lane_delays.tcl
 keep_lane_delays
+source [file dirname [info script]]/clock_balance.tcl
 
 # Set routing layers and their capacity
 # Metal2 carries most pin access, so it keeps the largest reserve, which
@@ -20,6 +22,13 @@ keep_lane_delays
 # stayed one track over.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Give clock nets double spacing
+# Double spacing halves the coupling of clock wires to their neighbours, so
+# that clock arrivals change little when the signal nets are routed around
+# them. Width stays at the minimum, since wider leaf wires block pin access.
+create_ndr -name clock_spacing -spacing {Metal2:Metal5 0.42}
+assign_ndr -ndr clock_spacing -all_clocks
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
@@ -78,7 +87,58 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Route in detail
+# Route the clock nets in detail first
+# The detailed router has no net filter, so every other signal pin is taken
+# off its net while the clock nets are routed, and put back afterwards. The
+# signal routing then starts from the finished clock wires.
+set start [clock seconds]
+set kept {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend kept $object
+  }
+}
+set detached {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    lappend detached $iterm $net
+    $iterm disconnect
+  }
+}
+detailed_route -output_drc $build/route_clock_drc.rpt -verbose 1
+foreach {iterm net} $detached {
+  $iterm connect $net
+}
+foreach object $kept {
+  $object setDoNotTouch 1
+}
+
+# Route the SRAM clock nets again with the signal nets
+# The detailed router cannot read back its own wires into an SRAM clock pin,
+# which end in a non-orthogonal step (DRT-1010), so those nets lose their
+# wires and are routed again in the second pass.
+set sram_clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      odb::dbWire_destroy [$net getWire]
+      incr sram_clock_nets
+      break
+    }
+  }
+}
+puts "route: clock routing took [expr {[clock seconds] - $start}] s, [expr {[llength $detached] / 2}] signal pins detached meanwhile, $sram_clock_nets SRAM clock nets left to the second pass"
+
+# Measure the routed clock trees
+# Only the clock nets carry wires at this point, so these arrivals come from
+# extracted clock wires without their final neighbours.
+extract_corners $build/route_clock
+report_clock_arrivals route "clock routes"
+
+# Route the signal nets in detail
 set start [clock seconds]
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 puts "route: detailed routing took [expr {[clock seconds] - $start}] s"
@@ -94,4 +154,5 @@ write_db $build/routed.odb
 # Report timing on the routed layout
 extract_corners $build/routed
 report_corner_slack route routed
+report_clock_arrivals route routed
 source [file dirname [info script]]/lanes.tcl

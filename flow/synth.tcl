@@ -45,7 +45,12 @@ opt_clean
 opt -fast -full -keepdc
 memory_map
 opt -full -keepdc
-techmap
+
+# Map carry chains to a parallel prefix
+# The stock carry map ripples, and ABC keeps the chain: the normalizer's
+# 40-bit negation took 9.4 ns at the slow corner after placement (run A1).
+# The Han-Carlson tree has log2(n) + 1 levels at half Kogge-Stone's area.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast -keepdc
 abc
 opt -fast -keepdc
