@@ -121,7 +121,9 @@ check                     what it measures                            target
                           each lane clock's skew over its registers   skew 0.5 ns, insertion
                           and insertion from its pad                  3.5 ns
                           each lane's arrival spread over the nine    0.6 ns
-                          capture D pins, both edges
+                          capture D pins, both edges, on the arcs
+                          that the rise-only gates take (the timer's
+                          worst arcs are reported, not judged)
                           setup and hold slack from each lane's pins  0 ns or more
                           to its capture registers (func only)
 ``tm2_spacing.py``        TopMetal2 space beside every line wider     5 um (TM2.bR)

@@ -503,6 +503,29 @@ delay therefore also holds a rise-only delay, an AND of the bit with a copy of
 itself through ``sg13g2_dlygate4sd3_1``, which delays the rising edge by about
 the same amount and leaves the setup-critical falling edge alone.
 
+The gate takes only two of its four timing arcs. Let ``a`` be the bit at the
+AND's direct input and ``b`` the copy through the delay cell, which follows
+``a`` after a delay ``d`` of less than 1 ns at the slow corner. A lane bit keeps
+each level for at least 10 - 6.5 = 3.5 ns at the pin and 2.8 ns after the pad,
+far longer than ``d``, so ``a`` and ``b`` differ only during the ``d`` after each
+edge of ``a``:
+
+=====  ==========================  ==========================  ==========================
+edge   before                      during ``d``                after
+=====  ==========================  ==========================  ==========================
+rise   ``a`` 0, ``b`` 0, output 0  ``a`` 1, ``b`` 0, output 0  ``a`` 1, ``b`` 1, output 1
+fall   ``a`` 1, ``b`` 1, output 1  ``a`` 0, ``b`` 1, output 0  ``a`` 0, ``b`` 0, output 0
+=====  ==========================  ==========================  ==========================
+
+The output rises when ``b`` rises and falls when ``a`` falls. When ``a`` rises
+and when ``b`` falls, the other input holds the output low, so those two arcs
+carry no transition. The static timer still takes the later of the two arcs
+for each edge and so times a fall through the delay cell that never occurs.
+The arrival spread is therefore measured, at each capture register's D pin, on
+the two arcs that the gate takes: a rise through the delay cell and a fall
+through the direct input. The timer's worst arcs are reported beside it and
+are not held to the target.
+
 ==================================  ==========================================
 target                              value
 ==================================  ==========================================
@@ -510,7 +533,8 @@ target                              value
 ``core_clk`` insertion              3.5 ns from the pad
 lane clock skew                     0.5 ns over capture and FIFO-write registers
 lane clock insertion                3.5 ns from the pad
-lane data-bit arrival spread        0.6 ns over all nine bits, both edges
+lane data-bit arrival spread        0.6 ns over all nine bits, both edges,
+                                    on the arcs that the rise-only gate takes
 static IR drop                      3% on each of VDD and VSS
 ==================================  ==========================================
 

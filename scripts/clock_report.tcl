@@ -74,10 +74,34 @@ if {[info exists ::env(CLOCK_REPORT_SCENE)]} {
     puts "clock_report: $mode $corner $clock: [dict size $arrivals] sinks, insertion [format %.3f $earliest] to [format %.3f $latest] ns"
   }
 
+  # Find the two inputs of the rise-only gates
+  set direct_pins [get_pins *.u_delay.u_rise_only/A]
+  set delayed_pins [get_pins *.u_delay.u_rise_only/B]
+  if {[llength $direct_pins] != 36 || [llength $delayed_pins] != 36} {
+    error "clock_report: found [llength $direct_pins] and [llength $delayed_pins] rise-only gate inputs, expected 36 each"
+  }
+
+  # Read the late arrival at the end of one path search
+  proc path_arrival {what args} {
+    set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+    if {$path eq ""} {
+      error "clock_report: no path for $what"
+    }
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock_report: $what has no arrival ($arrival)"
+    }
+    return $arrival
+  }
+
   # Measure each lane's capture window and bit spread
-  # Arrivals are the late ones at each capture register's D pin, both edges.
-  # Setup and hold are checked only in func, since in shift scan_en steers
-  # every capture register to its scan input.
+  # Arrivals are the late ones at each capture register's D pin, both edges,
+  # taken twice. The timer's arrival is the worst over both inputs of the
+  # rise-only gate. The gate arcs are those that carry a transition: a rise
+  # through the delayed input and a fall through the direct input. The spread
+  # target is judged on the gate arcs. Setup and hold are checked only in
+  # func, since in shift scan_en steers every capture register to its scan
+  # input.
   foreach lane $lanes {
     set captures {}
     foreach register [all_registers -cells] {
@@ -89,17 +113,23 @@ if {[info exists ::env(CLOCK_REPORT_SCENE)]} {
       error "clock_report: lane $lane has [llength $captures] capture registers, expected 9"
     }
     set arrivals {}
+    set gate_arrivals {}
     foreach register $captures {
       set pin [get_pins -of_objects $register -filter "lib_pin_name == D"]
+      set pin_name [get_full_name $pin]
       foreach edge {rise fall} {
         set arrival [get_property $pin arrival_max_$edge]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-          error "clock_report: lane $lane: [get_full_name $pin] has no $edge arrival ($arrival)"
+          error "clock_report: lane $lane: $pin_name has no $edge arrival ($arrival)"
         }
         lappend arrivals $arrival
       }
+      lappend gate_arrivals \
+        [path_arrival "a rise at $pin_name through a delayed gate input" -rise_through $delayed_pins -rise_to $pin] \
+        [path_arrival "a fall at $pin_name through a direct gate input" -fall_through $direct_pins -fall_to $pin]
     }
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set gate_spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
     set setup NA
     set hold NA
     if {$mode eq "func"} {
@@ -114,8 +144,8 @@ if {[info exists ::env(CLOCK_REPORT_SCENE)]} {
         set $name [get_property [lindex $paths 0] slack]
       }
     }
-    puts $results [join [list lane $lane [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $spread $setup $hold] \t]
-    puts "clock_report: $mode $corner lane $lane: spread [format %.3f $spread] ns, setup slack $setup, hold slack $hold"
+    puts $results [join [list lane $lane [tcl::mathfunc::min {*}$gate_arrivals] [tcl::mathfunc::max {*}$gate_arrivals] $gate_spread $spread $setup $hold] \t]
+    puts "clock_report: $mode $corner lane $lane: spread [format %.3f $gate_spread] ns on the gate arcs, [format %.3f $spread] ns on the timer's arcs, setup slack $setup, hold slack $hold"
   }
   close $results
   exit 0
@@ -179,7 +209,13 @@ foreach mode $modes {
     }
     foreach line $lines {
       set fields [split $line \t]
-      switch [lindex $fields 0] {
+      set kind [lindex $fields 0]
+      if {![dict exists {clock 7 lane 8} $kind] || [dict get {clock 7 lane 8} $kind] != [llength $fields]} {
+        puts "clock_report: unparsed line in $path: $line"
+        puts "CLOCK REPORT FAIL"
+        exit 1
+      }
+      switch $kind {
         clock {
           lassign $fields - clock sinks earliest latest skew late_pin
           set skew_target [expr {$clock eq "core_clk" ? $core_skew_target : $lane_skew_target}]
@@ -188,17 +224,12 @@ foreach mode $modes {
             [judge $latest $insertion_target] $late_pin]
         }
         lane {
-          lassign $fields - lane earliest latest spread setup hold
+          lassign $fields - lane earliest latest spread timer_spread setup hold
           set window [expr {$setup eq "NA" ? "NA" : $setup + $hold}]
-          lappend lane_rows [format "%-6s %-5s %4d %9.3f %9.3f %6.3f %-5s %8s %8s %8s %-5s" \
-            $mode $corner $lane $earliest $latest $spread [judge $spread $spread_target] \
+          lappend lane_rows [format "%-6s %-5s %4d %9.3f %9.3f %6.3f %-5s %6.3f %8s %8s %8s %-5s" \
+            $mode $corner $lane $earliest $latest $spread [judge $spread $spread_target] $timer_spread \
             [expr {$setup eq "NA" ? "NA" : [format %.3f $setup]}] [expr {$hold eq "NA" ? "NA" : [format %.3f $hold]}] \
             [expr {$window eq "NA" ? "NA" : [format %.3f $window]}] [string trim "[judge_slack $setup] [judge_slack $hold]"]]
-        }
-        default {
-          puts "clock_report: unparsed line in $path: $line"
-          puts "CLOCK REPORT FAIL"
-          exit 1
         }
       }
     }
@@ -218,8 +249,10 @@ puts $report [format "%-6s %-5s %-10s %6s %9s %9s %6s %-5s %6s %6s %-5s  %s" \
 puts $report [join $clock_rows \n]
 puts $report ""
 puts $report "Lane capture (spread target $spread_target over nine bits and both edges, arrivals at the D pins including the 6.5 ns board delay)"
-puts $report [format "%-6s %-5s %4s %9s %9s %6s %-5s %8s %8s %8s %-5s" \
-  mode corner lane earliest latest spread "" setup hold window slack]
+puts $report "Earliest, latest and spread are taken on the arcs that the rise-only gates take and are judged. The timer's"
+puts $report "spread takes the worst arc of each gate for both edges and is not judged."
+puts $report [format "%-6s %-5s %4s %9s %9s %6s %-5s %6s %8s %8s %8s %-5s" \
+  mode corner lane earliest latest spread "" timer setup hold window slack]
 puts $report [join $lane_rows \n]
 close $report
 puts "clock_report: wrote $report_path"

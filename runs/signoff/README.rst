@@ -100,3 +100,35 @@ the timing is worse than R5 showed: setup -1.808 ns on 34 endpoints, hold
 -0.290 ns at slow and -0.202 ns at fast on 18 to 39 endpoints, and
 ``core_clk`` skew 0.924 ns at slow (0.465 ns at fast). electrical, clocks,
 antenna and drc fail as in R5. ``runs/signoff.csv`` holds R6's figures.
+
+Lane bit spread on the gate arcs (R6)
+-------------------------------------
+
+``scripts/clock_report.tcl`` now gives each lane's bit spread on two measures:
+on the arcs that the rise-only gates take (a rise through the delay cell, a
+fall through the direct input), which is held to the 0.6 ns target, and on the
+timer's worst arcs, which is reported only (see *bandaisan-xcorr
+specification*, section Interfaces and timing budgets). It was run on R6's
+``final.odb`` and views' SPEF with the command of ``make check-clock_report``:
+
+======  ======  =================  =================
+mode    corner  gate arcs (ns)     timer's arcs (ns)
+======  ======  =================  =================
+func    slow    0.274 to 0.873     0.937 to 1.523
+func    fast    0.298 to 0.552     0.573 to 0.822
+shift   slow    0.274 to 0.873     0.937 to 1.523
+shift   fast    0.298 to 0.552     0.573 to 0.822
+======  ======  =================  =================
+
+On the gate arcs lanes 0, 1 and 2 miss at slow (0.873, 0.728 and 0.661 ns)
+and lane 3 meets (0.274 ns). Every lane meets at fast, where the timer's arcs
+miss on lanes 0 to 2. R6 has no equal capture delays (C1 came after R5), and C1
+gave 0.288 to 0.348 ns on the gate arcs at slow at the tree stage. The report
+ends ``CLOCK REPORT FAIL: 8 targets missed``: the six lane rows at slow and
+``core_clk`` skew at slow in both modes.
+
+To see the judgement fail on a bad input, the run was repeated on a copy of
+the constraints in which the input delay of ``lane3_data[0]`` was raised by
+0.8 ns in both modes. Lane 3 then missed at both corners (1.064 ns at slow and
+1.095 ns at fast, against 0.274 and 0.298 ns), and the report counted 12
+misses.
