@@ -624,3 +624,25 @@ Three chains of about equal length cover every register, from ``scan_in[i]`` to
 a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first
 stage. In the RTL ``scan_out`` is tied low, and the flow stitches the chains
 after global placement.
+
+Every clock gate is an ``sg13g2_slgcp_1``, whose latch takes the OR of the
+gate's enable and ``scan_en`` while the clock is low. While ``scan_en`` is high
+every gate is therefore open, and every register behind a gate clocks at each
+``core_clk`` edge as an ungated register does. ``test_mode`` does not reach the
+gates, so this holds with ``test_mode`` low (functional mode) and high alike.
+In a capture cycle ``scan_en`` is low and each gate follows its own enable. In
+the chip ``scan_en`` also switches every flip-flop to its scan input, so the
+chains shift and the functional state is lost. You must reset the chip with
+``rst_n`` after ``scan_en`` has been high.
+
+The RTL has no chains, and there a gated register loads its functional input
+at every edge while ``scan_en`` is high. The delay models show this at the
+ports. When no step is taken, the shared update adder keeps adding the low
+25 bits of channel 0's ``D`` and ``V >>> 8``, and of its ``V`` and ``2 A``.
+Every channel's active ``D`` and ``V`` are loaded from these sums, clamped and
+saturated as at an update, and every shadow register and active ``A`` load the
+write data of the register file. If channel 0's active ``V`` is 0, the low
+32 bits of its active ``D`` and ``A`` and of its shadow ``A`` are 0, and the
+last host transaction was a register write of 0, every ``DELAY_NOW`` and every
+shadow register therefore reads 0 once ``scan_en`` has been high for four core
+cycles.

@@ -1222,6 +1222,91 @@ module xcorr_tb;
     expect_reg(REG_STATUS, 32'h01, "STATUS realigned without an apply", 32'h1F);
     check_irq_pin("ALIGNED set again");
     check_cycle("at the end");
+    check_scan_enable();
+  endtask
+
+  // Watch scan_out, which the RTL ties low and the chains of a scan netlist drive
+  bit chains_seen;
+  always @(posedge scan_out[0] or posedge scan_out[1] or posedge scan_out[2]) chains_seen = 1'b1;
+
+  // Raise scan_en for a number of core cycles, changing it half a cycle from the rising edges
+  task automatic scan_enable_window(int cycles);
+    @(negedge core_clk);
+    #(real'($urandom_range(0, int'(core_period * 400.0))) / 1000.0);
+    scan_en = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+  endtask
+
+  // Read the five shadow model registers of each channel from first to last
+  task automatic check_shadows(int first, int last, logic [31:0] expected[20], string when);
+    word_queue_t values;
+    reg_read_burst(REG_MODEL + 8 * first, 8 * (last - first + 1), values);
+    for (int channel = first; channel <= last; channel++)
+      for (int index = 0; index < 8; index++)
+        check_word($sformatf("%s: register %02h", when, 8'(REG_MODEL + 8 * channel + index)),
+                   64'(values[8*(channel-first)+index]),
+                   64'(index < 5 ? expected[5*channel+index] : 32'd0));
+  endtask
+
+  // Open every clock gate with scan_en and see the delay models load at every edge
+  // The run leaves the models applied, with channel 0's V and the low 32 bits of its D and A zero.
+  // The lanes are put in reset so that no step is taken. A scan netlist shifts its chains instead,
+  // which leaves no functional state to check, so there only rst_n is checked to restore the chip.
+  task automatic check_scan_enable();
+    word_queue_t values;
+    longint keys[$];
+    logic [31:0] zeros[20];
+    logic [31:0] pattern[20];
+
+    // Drop the markers still to come, so that nothing aligns the chip from here on
+    foreach (synth_mark[key]) if (key / 4 > lane_line(0) + 50) keys.push_back(key);
+    foreach (keys[index]) synth_mark.delete(keys[index]);
+
+    note("registers: scan_en high for 24 core cycles with test_mode low");
+    reg_write(REG_CONTROL, 32'h0000_0E0F);
+    reg_write(8'h0E, 32'h0);
+    irq_checks_off = chains_seen;
+    scan_enable_window(24);
+    zeros = '{default: 32'h0};
+    if (chains_seen) begin
+      irq_checks_off = 1'b1;
+      note("registers: scan_out has moved, so the chains have shifted and only rst_n is checked");
+    end else begin
+      reg_read_burst(REG_DELAY_NOW, 4, values);
+      for (int channel = 0; channel < 4; channel++)
+        check_word($sformatf("DELAY_NOW_%0d after scan_en", channel), 64'(values[channel]), 0);
+      check_shadows(0, 3, zeros, "shadow models after scan_en");
+
+      note("registers: test_mode alone, then scan_en with test_mode high");
+      pattern = zeros;
+      for (int index = 0; index < 5; index++) begin
+        pattern[15+index] = index == 1 || index == 3 ? 32'(16'($urandom)) | 32'h1 : $urandom | 32'h1;
+        reg_write(REG_MODEL + 24 + index, pattern[15+index]);
+      end
+      test_mode = 1'b1;
+      repeat (24) @(posedge core_clk);
+      check_shadows(3, 3, pattern, "channel 3 shadow models with test_mode high and scan_en low");
+      reg_write(8'h0E, 32'h0);
+      scan_enable_window(24);
+      test_mode = 1'b0;
+      check_shadows(3, 3, zeros, "channel 3 shadow models after scan_en with test_mode high");
+    end
+
+    note("registers: rst_n after scan_en");
+    pulse_reset(60.0);
+    wait_out_of_reset();
+    irq_checks_off = 1'b0;
+    reg_read_burst(8'h00, 13, values);
+    for (int address = 0; address < 13; address++)
+      check_word($sformatf("register %02h after the reset that follows scan_en", address),
+                 64'(values[address]), 64'(reset_value(address)));
+    reg_read_burst(REG_DELAY_NOW, 4, values);
+    for (int channel = 0; channel < 4; channel++)
+      check_word($sformatf("DELAY_NOW_%0d after the reset that follows scan_en", channel),
+                 64'(values[channel]), 0);
+    check_irq_pin("after the reset that follows scan_en");
   endtask
 
   word_queue_t model_words;
@@ -2170,12 +2255,15 @@ module xcorr_tb;
   always @(posedge core_clk) if (irq_clear_window > 0) irq_clear_window <= irq_clear_window - 1;
 
   // irq changes at most once in three core cycles
-  a_irq_hold: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // A scan netlist shifts the irq register with scan_en, so the irq checks rest until rst_n
+  bit irq_checks_off;
+
+  a_irq_hold: assert property (@(posedge core_clk) disable iff (!rst_n || irq_checks_off)
     $changed(irq) |-> !$past($changed(irq)) && !$past($changed(irq), 2))
     else fail_port("irq changed twice within three core cycles");
 
   // irq holds high until a write to IRQ_STATUS or IRQ_ENABLE, or a reset
-  a_irq_until_clear: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_irq_until_clear: assert property (@(posedge core_clk) disable iff (!rst_n || irq_checks_off)
     irq && irq_clear_window == 0 |=> irq)
     else fail_port("irq fell without a clearing write");
 
