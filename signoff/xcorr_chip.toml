@@ -47,6 +47,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# Scan enable run
+# The run that raises scan_en is a bench of its own, and the main bench holds
+# scan_en low. A main bench that drove scan_en ran the gate simulation of R6's
+# final netlist about 16 times slower in every run (latency run 37.6 s against
+# 2.3 s), because scan_en was then no longer a constant of the simulation.
+[[extra_bench]]
+top = "xcorr_tb"
+files = ["tb/xcorr_tb.sv"]
+inc = ["tb"]
+defines = ["SCAN_ENABLE_RUN"]
+plusargs = ["+test=scan_enable"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "normalizer"

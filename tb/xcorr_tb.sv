@@ -1222,14 +1222,14 @@ module xcorr_tb;
     expect_reg(REG_STATUS, 32'h01, "STATUS realigned without an apply", 32'h1F);
     check_irq_pin("ALIGNED set again");
     check_cycle("at the end");
-    check_scan_enable();
   endtask
 
+`ifdef SCAN_ENABLE_RUN
   // Watch scan_out, which the RTL ties low and the chains of a scan netlist drive
   bit chains_seen;
-  always @(posedge scan_out[0] or posedge scan_out[1] or posedge scan_out[2]) chains_seen = 1'b1;
+  always @(posedge core_clk) if (scan_out !== 3'b000) chains_seen <= 1'b1;
 
-  // Raise scan_en for a number of core cycles, changing it half a cycle from the rising edges
+  // Raise scan_en for a number of core cycles, changing it away from the rising edges
   task automatic scan_enable_window(int cycles);
     @(negedge core_clk);
     #(real'($urandom_range(0, int'(core_period * 400.0))) / 1000.0);
@@ -1251,20 +1251,34 @@ module xcorr_tb;
   endtask
 
   // Open every clock gate with scan_en and see the delay models load at every edge
-  // The run leaves the models applied, with channel 0's V and the low 32 bits of its D and A zero.
-  // The lanes are put in reset so that no step is taken. A scan netlist shifts its chains instead,
-  // which leaves no functional state to check, so there only rst_n is checked to restore the chip.
-  task automatic check_scan_enable();
+  // The models are applied with channel 0's V and the low 32 bits of its D and A zero, and the
+  // lanes are then put in reset so that no step is taken. A scan netlist shifts its chains
+  // instead, which leaves no functional state to check, so there only rst_n is checked to
+  // restore the chip.
+  task automatic test_scan_enable();
     word_queue_t values;
-    longint keys[$];
+    logic [47:0] model_d[4];
     logic [31:0] zeros[20];
     logic [31:0] pattern[20];
+    bit ok;
+    read_model_lags();
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
 
-    // Drop the markers still to come, so that nothing aligns the chip from here on
-    foreach (synth_mark[key]) if (key / 4 > lane_line(0) + 50) keys.push_back(key);
-    foreach (keys[index]) synth_mark.delete(keys[index]);
+    note("scan_enable: models applied at the alignment marker");
+    for (int channel = 0; channel < 4; channel++)
+      model_d[channel] = {16'((40 * channel + 5) << 6 | channel << 2), 32'h0};
+    write_models(model_d, zero_v, zero_a);
+    reg_write(REG_MODEL_APPLY, 32'd1);
+    add_marker(300, 4'hF);
+    start_stream(MODE_SYNTH);
+    wait_status(32'h11, 32'h11, 20.0, "alignment with the models applied", ok);
+    reg_read_burst(REG_DELAY_NOW, 4, values);
+    for (int channel = 0; channel < 4; channel++)
+      check_word($sformatf("DELAY_NOW_%0d after the apply", channel), 64'(values[channel]),
+                 64'(delay_now_expected(model_d[channel])));
 
-    note("registers: scan_en high for 24 core cycles with test_mode low");
+    note("scan_enable: scan_en high for 24 core cycles with test_mode low");
     reg_write(REG_CONTROL, 32'h0000_0E0F);
     reg_write(8'h0E, 32'h0);
     irq_checks_off = chains_seen;
@@ -1272,14 +1286,14 @@ module xcorr_tb;
     zeros = '{default: 32'h0};
     if (chains_seen) begin
       irq_checks_off = 1'b1;
-      note("registers: scan_out has moved, so the chains have shifted and only rst_n is checked");
+      note("scan_enable: scan_out has moved, so the chains have shifted and only rst_n is checked");
     end else begin
       reg_read_burst(REG_DELAY_NOW, 4, values);
       for (int channel = 0; channel < 4; channel++)
         check_word($sformatf("DELAY_NOW_%0d after scan_en", channel), 64'(values[channel]), 0);
       check_shadows(0, 3, zeros, "shadow models after scan_en");
 
-      note("registers: test_mode alone, then scan_en with test_mode high");
+      note("scan_enable: test_mode alone, then scan_en with test_mode high");
       pattern = zeros;
       for (int index = 0; index < 5; index++) begin
         pattern[15+index] = index == 1 || index == 3 ? 32'(16'($urandom)) | 32'h1 : $urandom | 32'h1;
@@ -1294,7 +1308,7 @@ module xcorr_tb;
       check_shadows(3, 3, zeros, "channel 3 shadow models after scan_en with test_mode high");
     end
 
-    note("registers: rst_n after scan_en");
+    note("scan_enable: rst_n after scan_en");
     pulse_reset(60.0);
     wait_out_of_reset();
     irq_checks_off = 1'b0;
@@ -1308,6 +1322,7 @@ module xcorr_tb;
                  64'(values[channel]), 0);
     check_irq_pin("after the reset that follows scan_en");
   endtask
+`endif
 
   word_queue_t model_words;
   logic [7:0] read_only_addresses[] = '{REG_ID, REG_STATUS, REG_FRAME_DONE, REG_SUSPECT_FRAME,
@@ -2365,6 +2380,9 @@ module xcorr_tb;
       "resets": test_resets();
       "loss_in_fold": test_loss_in_fold();
       "lag_check": test_lag_check();
+`ifdef SCAN_ENABLE_RUN
+      "scan_enable": test_scan_enable();
+`endif
       default: known = 1'b0;
     endcase
     if (!known) fail({"unknown test ", test_name});
