@@ -580,6 +580,29 @@ delay therefore also holds a rise-only delay, an AND of the bit with a copy of
 itself through ``sg13g2_dlygate4sd3_1``, which delays the rising edge by about
 the same amount and leaves the setup-critical falling edge alone.
 
+The gate takes only two of its four timing arcs. Let ``a`` be the bit at the
+AND's direct input and ``b`` the copy through the delay cell, which follows
+``a`` after a delay ``d`` of less than 1 ns at the slow corner. A lane bit keeps
+each level for at least 10 - 6.5 = 3.5 ns at the pin and 2.8 ns after the pad,
+far longer than ``d``, so ``a`` and ``b`` differ only during the ``d`` after each
+edge of ``a``:
+
+=====  ==========================  ==========================  ==========================
+edge   before                      during ``d``                after
+=====  ==========================  ==========================  ==========================
+rise   ``a`` 0, ``b`` 0, output 0  ``a`` 1, ``b`` 0, output 0  ``a`` 1, ``b`` 1, output 1
+fall   ``a`` 1, ``b`` 1, output 1  ``a`` 0, ``b`` 1, output 0  ``a`` 0, ``b`` 0, output 0
+=====  ==========================  ==========================  ==========================
+
+The output rises when ``b`` rises and falls when ``a`` falls. When ``a`` rises
+and when ``b`` falls, the other input holds the output low, so those two arcs
+carry no transition. The static timer still takes the later of the two arcs
+for each edge and so times a fall through the delay cell that never occurs.
+The arrival spread is therefore measured, at each capture register's D pin, on
+the two arcs that the gate takes: a rise through the delay cell and a fall
+through the direct input. The timer's worst arcs are reported beside it and
+are not held to the target.
+
 ==================================  ==========================================
 target                              value
 ==================================  ==========================================
@@ -587,7 +610,8 @@ target                              value
 ``core_clk`` insertion              3.5 ns from the pad
 lane clock skew                     0.5 ns over capture and FIFO-write registers
 lane clock insertion                3.5 ns from the pad
-lane data-bit arrival spread        0.6 ns over all nine bits, both edges
+lane data-bit arrival spread        0.6 ns over all nine bits, both edges,
+                                    on the arcs that the rise-only gate takes
 static IR drop                      3% on each of VDD and VSS
 ==================================  ==========================================
 
@@ -791,3 +815,25 @@ Three chains of about equal length cover every register, from ``scan_in[i]`` to
 a lockup latch (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first
 stage. In the RTL ``scan_out`` is tied low, and the flow stitches the chains
 after global placement.
+
+Every clock gate is an ``sg13g2_slgcp_1``, whose latch takes the OR of the
+gate's enable and ``scan_en`` while the clock is low. While ``scan_en`` is high
+every gate is therefore open, and every register behind a gate clocks at each
+``core_clk`` edge as an ungated register does. ``test_mode`` does not reach the
+gates, so this holds with ``test_mode`` low (functional mode) and high alike.
+In a capture cycle ``scan_en`` is low and each gate follows its own enable. In
+the chip ``scan_en`` also switches every flip-flop to its scan input, so the
+chains shift and the functional state is lost. You must reset the chip with
+``rst_n`` after ``scan_en`` has been high.
+
+The RTL has no chains, and there a gated register loads its functional input
+at every edge while ``scan_en`` is high. The delay models show this at the
+ports. When no step is taken, the shared update adder keeps adding the low
+25 bits of channel 0's ``D`` and ``V >>> 8``, and of its ``V`` and ``2 A``.
+Every channel's active ``D`` and ``V`` are loaded from these sums, clamped and
+saturated as at an update, and every shadow register and active ``A`` load the
+write data of the register file. If channel 0's active ``V`` is 0, the low
+32 bits of its active ``D`` and ``A`` and of its shadow ``A`` are 0, and the
+last host transaction was a register write of 0, every ``DELAY_NOW`` and every
+shadow register therefore reads 0 once ``scan_en`` has been high for four core
+cycles.

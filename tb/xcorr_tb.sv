@@ -1222,6 +1222,106 @@ module xcorr_tb;
     check_cycle("at the end");
   endtask
 
+`ifdef SCAN_ENABLE_RUN
+  // Watch scan_out, which the RTL ties low and the chains of a scan netlist drive
+  bit chains_seen;
+  always @(posedge core_clk) if (scan_out !== 3'b000) chains_seen <= 1'b1;
+
+  // Raise scan_en for a number of core cycles, changing it away from the rising edges
+  task automatic scan_enable_window(int cycles);
+    @(negedge core_clk);
+    #(real'($urandom_range(0, int'(core_period * 400.0))) / 1000.0);
+    scan_en = 1'b1;
+    repeat (cycles) @(posedge core_clk);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+  endtask
+
+  // Read the five shadow model registers of each channel from first to last
+  task automatic check_shadows(int first, int last, logic [31:0] expected[20], string when);
+    word_queue_t values;
+    reg_read_burst(REG_MODEL + 8 * first, 8 * (last - first + 1), values);
+    for (int channel = first; channel <= last; channel++)
+      for (int index = 0; index < 8; index++)
+        check_word($sformatf("%s: register %02h", when, 8'(REG_MODEL + 8 * channel + index)),
+                   64'(values[8*(channel-first)+index]),
+                   64'(index < 5 ? expected[5*channel+index] : 32'd0));
+  endtask
+
+  // Open every clock gate with scan_en and see the delay models load at every edge
+  // The models are applied with channel 0's V and the low 32 bits of its D and A zero, and the
+  // lanes are then put in reset so that no step is taken. A scan netlist shifts its chains
+  // instead, which leaves no functional state to check, so there only rst_n is checked to
+  // restore the chip.
+  task automatic test_scan_enable();
+    word_queue_t values;
+    logic [47:0] model_d[4];
+    logic [31:0] zeros[20];
+    logic [31:0] pattern[20];
+    bit ok;
+    read_model_lags();
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
+
+    note("scan_enable: models applied at the alignment marker");
+    for (int channel = 0; channel < 4; channel++)
+      model_d[channel] = {16'((40 * channel + 5) << 6 | channel << 2), 32'h0};
+    write_models(model_d, zero_v, zero_a);
+    reg_write(REG_MODEL_APPLY, 32'd1);
+    add_marker(300, 4'hF);
+    start_stream(MODE_SYNTH);
+    wait_status(32'h11, 32'h11, 20.0, "alignment with the models applied", ok);
+    reg_read_burst(REG_DELAY_NOW, 4, values);
+    for (int channel = 0; channel < 4; channel++)
+      check_word($sformatf("DELAY_NOW_%0d after the apply", channel), 64'(values[channel]),
+                 64'(delay_now_expected(model_d[channel])));
+
+    note("scan_enable: scan_en high for 24 core cycles with test_mode low");
+    reg_write(REG_CONTROL, 32'h0000_0E0F);
+    reg_write(8'h0E, 32'h0);
+    irq_checks_off = chains_seen;
+    scan_enable_window(24);
+    zeros = '{default: 32'h0};
+    if (chains_seen) begin
+      irq_checks_off = 1'b1;
+      note("scan_enable: scan_out has moved, so the chains have shifted and only rst_n is checked");
+    end else begin
+      reg_read_burst(REG_DELAY_NOW, 4, values);
+      for (int channel = 0; channel < 4; channel++)
+        check_word($sformatf("DELAY_NOW_%0d after scan_en", channel), 64'(values[channel]), 0);
+      check_shadows(0, 3, zeros, "shadow models after scan_en");
+
+      note("scan_enable: test_mode alone, then scan_en with test_mode high");
+      pattern = zeros;
+      for (int index = 0; index < 5; index++) begin
+        pattern[15+index] = index == 1 || index == 3 ? 32'(16'($urandom)) | 32'h1 : $urandom | 32'h1;
+        reg_write(REG_MODEL + 24 + index, pattern[15+index]);
+      end
+      test_mode = 1'b1;
+      repeat (24) @(posedge core_clk);
+      check_shadows(3, 3, pattern, "channel 3 shadow models with test_mode high and scan_en low");
+      reg_write(8'h0E, 32'h0);
+      scan_enable_window(24);
+      test_mode = 1'b0;
+      check_shadows(3, 3, zeros, "channel 3 shadow models after scan_en with test_mode high");
+    end
+
+    note("scan_enable: rst_n after scan_en");
+    pulse_reset(60.0);
+    wait_out_of_reset();
+    irq_checks_off = 1'b0;
+    reg_read_burst(8'h00, 13, values);
+    for (int address = 0; address < 13; address++)
+      check_word($sformatf("register %02h after the reset that follows scan_en", address),
+                 64'(values[address]), 64'(reset_value(address)));
+    reg_read_burst(REG_DELAY_NOW, 4, values);
+    for (int channel = 0; channel < 4; channel++)
+      check_word($sformatf("DELAY_NOW_%0d after the reset that follows scan_en", channel),
+                 64'(values[channel]), 0);
+    check_irq_pin("after the reset that follows scan_en");
+  endtask
+`endif
+
   word_queue_t model_words;
   logic [7:0] read_only_addresses[] = '{REG_ID, REG_STATUS, REG_FRAME_DONE, REG_SUSPECT_FRAME,
                                         REG_MODEL_EPOCH, REG_CYCLE, 8'h10, 8'h13, 8'h18, 8'h1B,
@@ -2168,12 +2268,15 @@ module xcorr_tb;
   always @(posedge core_clk) if (irq_clear_window > 0) irq_clear_window <= irq_clear_window - 1;
 
   // irq changes at most once in three core cycles
-  a_irq_hold: assert property (@(posedge core_clk) disable iff (!rst_n)
+  // A scan netlist shifts the irq register with scan_en, so the irq checks rest until rst_n
+  bit irq_checks_off;
+
+  a_irq_hold: assert property (@(posedge core_clk) disable iff (!rst_n || irq_checks_off)
     $changed(irq) |-> !$past($changed(irq)) && !$past($changed(irq), 2))
     else fail_port("irq changed twice within three core cycles");
 
   // irq holds high until a write to IRQ_STATUS or IRQ_ENABLE, or a reset
-  a_irq_until_clear: assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_irq_until_clear: assert property (@(posedge core_clk) disable iff (!rst_n || irq_checks_off)
     irq && irq_clear_window == 0 |=> irq)
     else fail_port("irq fell without a clearing write");
 
@@ -2267,6 +2370,9 @@ module xcorr_tb;
       "resets": test_resets();
       "loss_in_fold": test_loss_in_fold();
       "lag_check": test_lag_check();
+`ifdef SCAN_ENABLE_RUN
+      "scan_enable": test_scan_enable();
+`endif
       default: known = 1'b0;
     endcase
     if (!known) fail({"unknown test ", test_name});
