@@ -17,6 +17,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds_in")
 parser.add_argument("gds_out")
 parser.add_argument("--top", default="xcorr_chip")
+parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -25,6 +26,7 @@ if not layout.has_cell(args.top):
     sys.exit(f"finish_fill: error: {args.gds_in} has no cell {args.top}")
 top = layout.cell(args.top)
 dbu = layout.dbu
+threads = args.threads
 report(f"read {args.gds_in}")
 
 
@@ -85,6 +87,46 @@ def place_fill(name, free, cell, pitch_x, pitch_y):
     return count
 
 
+def shapes_of(number, datatype):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    return top.begin_shapes_rec(index)
+
+
+def tiled(name, script, inputs, values):
+    """Run script over the die in 400 um tiles and return what it outputs."""
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.tile_size(400.0, 400.0)
+    processor.tile_origin(0.0, 0.0)
+    processor.tile_border(2.0, 2.0)
+    processor.frame = frame.bbox().to_dtype(dbu)
+    for key, value in inputs.items():
+        processor.input(key, value)
+    for key, value in values.items():
+        processor.var(key, value)
+    result = db.Region()
+    processor.output("out", result)
+    processor.queue(script)
+    processor.execute(name)
+    return result
+
+
+# Collect the core and the lanes that cut the gap fill
+# The core is the extent of the standard cells and macros. Its tiles start on
+# the lane pitch, so that every tile edge runs down a lane.
+core = db.Region((cells - pads).bbox())
+pitch = um(5.0)
+lane = um(0.5)
+lanes = db.Region()
+die = frame.bbox()
+for position in range(0, max(die.right, die.top) + pitch, pitch):
+    lanes.insert(db.Box(position - lane // 2, die.bottom, position + lane // 2, die.top))
+    lanes.insert(db.Box(die.left, position - lane // 2, die.right, position + lane // 2))
+report(f"core {core.bbox().to_dtype(dbu)}")
+
 # Fill Activ and GatPoly
 # Keep the front-end fill 1.5 um clear of every cell outline and of the seal
 # ring's own front-end shapes, since the kit's spacing rules to Activ,
@@ -109,13 +151,38 @@ place_fill("Activ and GatPoly", front_free, front, 5.0, 5.0)
 # Macros keep their own lower metals, and pads keep every layer.
 metals = {"Metal1": (8, 2.5), "Metal2": (10, 2.5), "Metal3": (30, 2.0), "Metal4": (50, 2.0), "Metal5": (67, 2.0)}
 for name, (number, size) in metals.items():
-    blocked = (drawn(number, 0) + drawn(number, 2)).sized(um(0.42)) + pads + trans.sized(um(1.0)) \
-        + drawn(number, 23) + no_metal_fill
+    keep = pads + drawn(number, 23) + no_metal_fill + trans.sized(um(1.0))
     if number != 67:
-        blocked += macros
+        keep += macros
+    free = tiled(f"{name} free area", "_output(out, (frame & _tile) - (metal + pin).sized(clear) - keep)",
+                 {"frame": frame, "metal": shapes_of(number, 0), "pin": shapes_of(number, 2), "keep": keep},
+                 {"clear": um(0.42)}).merged()
     margin = (3.0 - size) / 2
     cell = fill_cell(f"xcorr_fill_{name.lower()}", [((number, 22), (margin, margin, margin + size, margin + size))])
-    place_fill(name, frame - blocked, cell, 3.0, 3.0)
+    place_fill(name, free, cell, 3.0, 3.0)
+
+    # Fill the gaps between routes on Metal2 to Metal5
+    # The squares leave the routed core short of the 25% window floor, so the
+    # core's remaining free area is filled as well. It is cut by 0.5 um lanes
+    # on a 5 um pitch, which keeps every piece under the 5 um width limit
+    # (MFil.a2), and opened by 1 um, which drops the pieces narrower than the
+    # 1 um floor (MFil.a1). Every piece keeps 0.45 um from drawn metal and
+    # from the squares.
+    if number == 8:
+        continue
+    pieces = tiled(f"{name} gaps", "var free = (frame & core & _tile) - (metal + pin).sized(clear) - keep"
+                   " - squares.sized(clear) - lanes; _output(out, free.sized(-half).sized(half))",
+                   {"frame": frame, "core": core, "metal": shapes_of(number, 0), "pin": shapes_of(number, 2),
+                    "keep": keep, "squares": shapes_of(number, 22), "lanes": lanes},
+                   {"clear": um(0.45), "half": um(0.5)})
+
+    # Drop pieces that end up closer than 0.42 um to each other (MFil.b)
+    close = pieces.space_check(um(0.42)).polygons(1)
+    pieces = pieces.not_interacting(close)
+    gaps = layout.create_cell(f"xcorr_fill_{name.lower()}_gaps")
+    gaps.shapes(layout.layer(number, 22)).insert(pieces)
+    top.insert(db.CellInstArray(gaps.cell_index(), db.Trans()))
+    report(f"{name}: {pieces.count()} gap pieces, {close.count()} dropped for spacing")
 
 # Fill TopMetal1 and TopMetal2
 # The kit's own pattern: 5 by 10 um with 3.05 um gaps, since an exact 3 um gap
