@@ -165,24 +165,27 @@ for name, (number, size) in metals.items():
     # The squares leave the routed core short of the 25% window floor, so the
     # core's remaining free area is filled as well. It is cut by 0.5 um lanes
     # on a 5 um pitch, which keeps every piece under the 5 um width limit
-    # (MFil.a2), and opened by 1 um, which drops the pieces narrower than the
-    # 1 um floor (MFil.a1). Every piece keeps 0.45 um from drawn metal and
-    # from the squares.
+    # (MFil.a2), and opened by 1 um, which drops the parts narrower than the
+    # 1 um floor (MFil.a1). Opening can leave two parts joined at a corner,
+    # so a piece that still fails the width is dropped. Every piece keeps
+    # 0.45 um from drawn metal and from the squares.
     if number == 8:
         continue
     pieces = tiled(f"{name} gaps", "var free = (frame & core & _tile) - (metal + pin).sized(clear) - keep"
-                   " - squares.sized(clear) - lanes; _output(out, free.sized(-half).sized(half))",
+                   " - squares.sized(clear) - lanes; var opened = free.sized(-half).sized(half);"
+                   " _output(out, opened.not_interacting(opened.width_check(2 * half).polygons(1)))",
                    {"frame": frame, "core": core, "metal": shapes_of(number, 0), "pin": shapes_of(number, 2),
                     "keep": keep, "squares": shapes_of(number, 22), "lanes": lanes},
                    {"clear": um(0.45), "half": um(0.5)})
 
     # Drop pieces that end up closer than 0.42 um to each other (MFil.b)
     close = pieces.space_check(um(0.42)).polygons(1)
+    count = pieces.count()
     pieces = pieces.not_interacting(close)
     gaps = layout.create_cell(f"xcorr_fill_{name.lower()}_gaps")
     gaps.shapes(layout.layer(number, 22)).insert(pieces)
     top.insert(db.CellInstArray(gaps.cell_index(), db.Trans()))
-    report(f"{name}: {pieces.count()} gap pieces, {close.count()} dropped for spacing")
+    report(f"{name}: {pieces.count()} gap pieces, {count - pieces.count()} dropped for spacing")
 
 # Fill TopMetal1 and TopMetal2
 # The kit's own pattern: 5 by 10 um with 3.05 um gaps, since an exact 3 um gap
