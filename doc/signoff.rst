@@ -71,13 +71,49 @@ Metal1 to Metal5    2.5 um squares on      0.67 um or more from drawn metal
                     Metal1 and Metal2,     of the same layer, clear of pads,
                     2 um on the others,    and clear of SRAMs up to Metal4
                     on a 3 um raster
+Metal2 to Metal5    free area left in      0.45 um from drawn metal and from
+                    the core, cut on a     the squares, with the same
+                    5 um pitch by 0.5 um   keep-outs
+                    lanes, pieces 1 to
+                    4.5 um wide
 TopMetal1 and 2     5 by 10 um, 3.05 um    3 um from drawn metal, clear of
                     gaps                   pads
 ==================  =====================  ===================================
 
+The squares alone leave the routed core short of the density floors, because
+few 3 um cells fit between the routes. The core's remaining free area on
+Metal2 to Metal5 is therefore filled as well: it is cut into 5 um cells by the
+lanes and opened by 1 um, so that every piece meets the fill width rules
+(1 um at least, 5 um at most). A piece that is still narrower than 1 um where
+two parts meet at a corner, or closer than 0.42 um to another piece, is
+dropped. Metal1 meets its rules with the squares alone. The free area is
+worked out in 400 um tiles on four threads (``--threads``), and the tile
+edges run down the lanes, so that no piece is cut by a tile.
+
+The kit's density deck gives these global densities on R6's layout with this
+fill (run F2 of the metal fill runs). It marks no 800 um window under or over
+its limits on any layer.
+
+==========  ==========  ==========
+layer       density     rule
+==========  ==========  ==========
+Activ       38.49%      35 to 55%
+GatPoly     21.27%      15% or more
+Metal1      39.43%      35 to 60%
+Metal2      38.53%      35 to 60%
+Metal3      49.10%      35 to 60%
+Metal4      52.00%      35 to 60%
+Metal5      56.51%      35 to 60%
+TopMetal1   46.83%      25 to 70%
+TopMetal2   38.13%      25 to 70%
+==========  ==========  ==========
+
+Metal5 is the layer closest to a ceiling, 3.5 points under 60%. A layout with
+more Metal5 routing in the core can need a sparser gap fill on that layer.
+
 The PDK's ``filler.py`` is not used. The own fill keeps the front-end fill
 clear of cell outlines instead of flattening every cell's layout, which keeps
-the run to minutes on the full die.
+the run to a few minutes on the full die.
 
 Hand-off views
 --------------
