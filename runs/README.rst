@@ -40,13 +40,16 @@ R5      ECO, full reroute, extracted                routed         -1.278    -6.
 R5      sign-off run on R5's final layout           sign-off       -1.278    —          -0.669     —         4      —
 R6      R5's layout, nets renamed apart from cells  sign-off       -1.808    -10.47     -0.290     —         4      54.9%
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
+F1      R6's GDS, gap fill on Metal2 to Metal5      sign-off DRC   —         —          —          —         0      —
+F2      F1, pieces under 1 um wide dropped          sign-off DRC   —         —          —          —         0      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
 four are metal density rules); earlier DRC figures are the detailed router's
-own count. R5's sign-off hold figure is the shift-mode removal miss from
-``rst_n`` (func-mode hold passed there, on incomplete clock parasitics); R6's
-is func-mode hold.
+own count. F1 and F2 redraw the fill on R6's streamed GDS and run the
+sign-off's DRC alone (see Metal fill runs). R5's sign-off hold figure is the
+shift-mode removal miss from ``rst_n`` (func-mode hold passed there, on
+incomplete clock parasitics); R6's is func-mode hold.
 
 R5's -2.433 ns after repair at global route is a recovery path from
 ``rst_n`` into lane 0's reset synchronizer, the worst over every path group;

@@ -20,7 +20,8 @@ SIGNOFF FAIL, with seven checks and two own checks unable to read the final
 netlist, where clock-balancing buffers and their nets shared names. The ECO
 stage now renames such nets; R6 applied that rename to R5's layout and reran
 the sign-off: 24 checks pass, and routed setup (-1.81 ns), hold (-0.29 ns),
-electrical limits, clock slew, one antenna net and metal density fail. The
+electrical limits, clock slew, one antenna net and metal density fail. With
+the redrawn metal fill, the sign-off DRC of R6's layout passes (run F2). The
 RTL is frozen and the outline is fixed. Every miss is a row in
 `signoff/pending`; see [Open items](#open-items).
 
@@ -40,7 +41,7 @@ RTL is frozen and the outline is fixed. Every miss is a row in
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% | `signoff --only mutants` at `ae2d674` |
 | coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | `signoff --only coverage` at `ae2d674` |
 | core utilization | 52% at the frozen outline | 51.28% of the scan netlist; 54.91% routed | R5 |
-| DRC | clean | main rules clean but for metal density (M2.j, M2Fil.h, M3Fil.h, M4Fil.h; missed); extra rules not run | R5, R6 |
+| DRC | clean | main and density rules clean, 0 markers, on R6's layout with the redrawn fill; extra rules not run | F2 |
 | LVS | clean | 27 of 27 items pass (pins, ports, shorts, opens, devices) | R5, R6 |
 | antenna | clean | one net at a ratio of 202.6 against 200 (missed) | R5 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | R5 |
@@ -115,8 +116,6 @@ about 45 minutes more (run R5).
 * Electrical limits miss on the banks' read select (slew up to 5.05 ns) and
   capacitance on 130 pins, and clock pin slew reaches 198 ps at the typical
   corner against 150 after the ECO's full reroute.
-* The metal fill leaves Metal2 to Metal4 under their density minimums in
-  some 800 um windows and Metal2 under its global minimum.
 * `core_clk` skew is 0.924 ns at slow after routing, from 0.489 ns at the
   clock tree stage; the ungated register tree's own spread limits it.
 * The lane bit spread misses at the slow corner on the timer's worst arcs,
