@@ -203,7 +203,7 @@ example ``make place BUILD=build/trial LAGS=10``.
 ========================  ================  =================================================================
 variable                  value             meaning
 ========================  ================  =================================================================
-``THREADS``               8                 threads for every OpenROAD stage
+``THREADS``               8                 threads for every OpenROAD stage and the fill
 ``BUILD``                 build/xcorr_chip  build folder (overridable)
 ``LAGS``                  6                 core size parameter (overridable)
 ``RTL_FILES``             ``rtl/*.sv``      synthesis sources (overridable)

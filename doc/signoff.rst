@@ -87,7 +87,7 @@ lanes and opened by 1 um, so that every piece meets the fill width rules
 (1 um at least, 5 um at most). A piece that is still narrower than 1 um where
 two parts meet at a corner, or closer than 0.42 um to another piece, is
 dropped. Metal1 meets its rules with the squares alone. The free area is
-worked out in 400 um tiles on four threads (``--threads``), and the tile
+worked out in 400 um tiles on ``THREADS`` threads, and the tile
 edges run down the lanes, so that no piece is cut by a tile.
 
 The kit's density deck gives these global densities on R6's layout with this

@@ -50,7 +50,7 @@ $(BUILD)/stream.gds: $(BUILD)/sealring.gds $(BUILD)/klayout/sg13g2.lyt
 
 # Add metal and front-end fill
 $(BUILD)/final.gds: $(BUILD)/stream.gds
-	$(call run_stage,fill,python3 flow/finish_fill.py $< $@)
+	$(call run_stage,fill,python3 flow/finish_fill.py --threads $(THREADS) $< $@)
 
 $(BUILD)/views.inputs: $(BUILD)/final.odb FORCE | $(LOGS)
 	$(call inputs,flow/finish_views.tcl flow/platform.tcl $(SDC_FUNC) $(SDC_SHIFT) $<,)
