@@ -64,6 +64,15 @@ set_output_delay -clock core_clk -min 0.0 $host_outputs
 set_multicycle_path -setup 3 -from $host_inputs -to [get_clocks core_clk]
 set_multicycle_path -hold 2 -from $host_inputs -to [get_clocks core_clk]
 
+# rst_n is released into two-stage reset synchronizers in the core clock
+# domain. A release near a clock edge can leave only the first stage
+# metastable, because the second stage's D input is the first stage's reset
+# value at that edge, and the second stage resolves it. Removal is therefore
+# not timed at these stages, which keeps hold repair from delaying rst_n ahead
+# of the lane reset synchronizers, whose recovery is bound below. Recovery
+# stays timed as a three-cycle path.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core.u_core_reset.stages*_reg/RESET_B u_core.u_front.u_lane_rx*.u_read_reset.stages*_reg/RESET_B}]
+
 # The spi_miso and irq registers change at most once in three core
 # cycles, which the RTL asserts. Give the outputs three core cycles.
 set_multicycle_path -setup 3 -to $host_outputs

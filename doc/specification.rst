@@ -569,7 +569,13 @@ paths against ``core_clk``. The SPI inputs are oversampled and change at most
 once every five core cycles (SPI timing in the interface document), ``rst_n``
 is held for at least 50 ns, and the ``spi_miso`` and ``irq`` output registers
 change at most once in any three core cycles. The RTL carries an assertion for
-each of these registers.
+each of these registers. Removal from ``rst_n`` is not timed at the two stages
+of the core-domain reset synchronizers (the core's and each lane's read side).
+A release near a clock edge can leave only the first stage metastable, since
+the second stage loads the first stage's reset value at that edge, and the
+second stage resolves it. Their recovery stays timed. In the shift mode
+``rst_n`` reaches every clear pin past the synchronizers, and removal is timed
+there.
 
 Each lane's capture registers are placed one at each data pad, and every data
 and marker bit passes a matched delay built from the same buffer cells as the
