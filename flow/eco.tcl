@@ -1,6 +1,7 @@
 # Timing ECO on the routed layout
 
 source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/lane_delays.tcl
 set build $::env(BUILD)
 read_db $build/routed.odb
 set_dont_use $dont_use_cells
@@ -11,15 +12,64 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
+set eco_start [clock seconds]
 
 # Keep the lane delays as drawn
-source [file dirname [info script]]/lane_delays.tcl
 keep_lane_delays
+
+# Give nets names that no cell has
+# The clock balancing names some buffers and the nets they drive alike. The
+# SPEF reader takes a node such as clkfeed_6_1:12 of such a net for a pin of
+# the cell (STA-1652), so those nets, clock feeds among them, were timed
+# without their wires. Yosys also stops on a netlist with a cell and a wire
+# of one name. The nets are renamed before extraction and again at the end.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    for {set index 1} {[$block findNet $new_name] ne "NULL"} {incr index} {
+      set new_name ${name}_net$index
+    }
+    $net rename $new_name
+    incr renamed
+  }
+  puts "eco: $renamed nets renamed apart from cells"
+}
+rename_nets_apart
+
+# Count slew, capacitance and fanout violators at both corners
+proc report_electrical {label} {
+  global build
+  foreach corner {slow fast} {
+    set counts {}
+    foreach check {max_slew max_capacitance max_fanout} {
+      report_check_types -$check -violators -scenes $corner > $build/eco_check.rpt
+      set file [open $build/eco_check.rpt]
+      set pins [llength [regexp -all -inline {VIOLATED} [read $file]]]
+      close $file
+      lappend counts $check $pins
+    }
+    puts "eco: $label at $corner: [join $counts { }]"
+  }
+}
 
 # Time the routed layout
 extract_corners $build/eco_before
 report_corner_slack eco before
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow
+report_electrical before
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $build/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fast >> $build/eco_electrical_before.rpt
+
+# Let the resizer use the extracted parasitics
+# Without a parasitics source the resizer builds no buffered net (RSZ-0075)
+# and repair_design falls back to wire load models (EST-0027). With the
+# detailed-routing source, routed nets keep their extracted parasitics and
+# every net that repair changes or makes is estimated on the incremental
+# global routes.
+est::set_parasitics_src detailed_routing
 
 # Note every cell's master, place and connections
 proc cell_state {inst} {
@@ -30,116 +80,275 @@ proc cell_state {inst} {
   }
   return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
 }
 
-# Repair slew, setup and hold
-# Cells that were already placed stay locked, so that only new and resized
-# cells move when the repair is legalized.
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+# Note every net's global-route guides
+proc net_guides {} {
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    dict set guides [$net getName] $boxes
   }
+  return $guides
 }
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+
+# Lock every placed cell
+proc lock_placed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
 
 # Legalize new and resized cells
 # A cell that repair resized keeps its place but may now overlap a locked
 # neighbour, so it is unlocked to move into free space.
-set resized 0
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    incr resized
+proc legalize_changes {before locked} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
   }
-}
-puts "eco: $resized resized cells unlocked"
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  puts "eco: $resized resized cells unlocked"
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-global_connect
-
-# Count the nets whose pins changed
-# A cell counts as changed when its master, place or any pin's net differs,
-# which also catches the pins that timing repair swapped.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [cell_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach net_name [lindex $state 2] {
-    if {$net_name ne ""} { dict set touched $net_name 1 }
-  }
+  global_connect
 }
 
-# Route the changed nets globally
-global_route -end_incremental
-
-# Unroute every signal net
-# Rerouting only the changed nets left wires that the detailed router read
-# as non-orthogonal (DRT-1010) on nets that no cell change explains, so every
-# signal wire is removed and routed again along the kept global routes.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
+# Unroute the nets that the repair changed
+# A net counts as changed when a cell on it is new, resized, moved or
+# connected differently, which also catches pin swaps. The incremental global
+# router also rips up and reroutes some nets that no cell change touches, so
+# that their guides no longer cover their old wires. The detailed router then
+# joins the old wires to the new guides with diagonal segments and stops
+# (DRT-1010, seen on SRAM tie and data nets), so such nets are unrouted too.
+# Power and special nets are never unrouted.
+proc unroute_changed {before guides} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach net_name [lindex $state 2] {
+      if {$net_name ne ""} { dict set touched $net_name 1 }
+    }
+  }
+  set changed_guides 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![dict exists $guides $name]} continue
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {$boxes ne [dict get $guides $name]} {
+      dict set touched $name 1
+      incr changed_guides
+    }
+  }
+  set unrouted 0
+  set clock_nets 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
     odb::dbWire_destroy $wire
     incr unrouted
   }
+  puts "eco: [dict size $touched] nets changed ($changed_guides by guides alone), $unrouted unrouted, $clock_nets of them clock nets"
 }
-puts "eco: [dict size $touched] nets changed, $unrouted nets unrouted"
 
-# Route again
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-
-# Repair antennas on the new routes
-set round 0
-while {[check_antennas] && $round < 3} {
-  incr round
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-  detailed_placement
+# Route the unrouted nets in detail
+# Should the router still stop on an old wire, every signal wire apart from
+# the clock nets is removed and the run routes again along the guides.
+proc route_changes {build label} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  check_placement
+  set start [clock seconds]
+  if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
+    puts "eco: detailed routing of the changed nets stopped: $message"
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+    puts "eco: $unrouted signal nets unrouted, clock nets kept"
+    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  }
+  puts "eco: $label detailed routing took [expr {[clock seconds] - $start}] s"
 }
 
-# Give nets names that no cell has
-# The clock balancing names some buffers and the nets they drive alike.
-# Yosys stops on such a Verilog netlist (a cell and a wire of one name), and
-# the parasitics of those nets were not matched, so each such net is renamed.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new_name ${name}_net
-  for {set index 1} {[$block findNet $new_name] ne "NULL"} {incr index} {
-    set new_name ${name}_net$index
+# Delay the test-mode reset bypass
+# In shift mode test_mode takes rst_n past the synchronizers straight to the
+# clear pins, and its release came 0.67 ns (slow) and 0.40 ns (fast) before
+# the removal time at lane 3's read pointer (R5). Three delay cells go on the
+# bypass input of each synchronizer's output gate only (the first gate after
+# the last stage, past buffers and inverters), the input whose drivers reach
+# the rst_n pad within a few cells, so the path through the synchronizer
+# keeps its timing. That input also asserts the reset in the functional mode,
+# where rst_n has three core cycles.
+proc reaches_pad {iterm pad_net depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {$net eq $pad_net} { return 1 }
+  if {$depth == 0} { return 0 }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [reaches_pad $input $pad_net [expr {$depth - 1}]]} { return 1 }
+    }
   }
-  $net rename $new_name
-  incr renamed
+  return 0
 }
-puts "eco: $renamed nets renamed apart from cells"
+proc delay_reset_bypass {count} {
+  set block [ord::get_db_block]
+  set pad_net [[[$block findInst u_pad_rst_n.u_cell] findITerm p2c] getNet]
+  set delayed 0
+  foreach stage [$block getInsts] {
+    if {![string match *_reset.stages*1*_reg [$stage getName]]} continue
+    set gates {}
+    set nets [list [[$stage findITerm Q] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isSequential]} continue
+        if {[string match sg13g2_buf_* $master]} {
+          lappend nets [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_inv_* $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } else {
+          lappend gates [list $inst $load]
+        }
+      }
+    }
+    foreach entry $gates {
+      lassign $entry gate stage_pin
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || $input eq $stage_pin} continue
+        if {![reaches_pad $input $pad_net 4]} continue
+        set pin [sta::find_pin "[$gate getName]/[[$input getMTerm] getName]"]
+        for {set index 0} {$index < $count} {incr index} {
+          set name "[$gate getName]_bypass_delay$index"
+          insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+            -buffer_name $name -net_name ${name}_out
+          foreach driver [[$input getNet] getITerms] {
+            if {[$driver isOutputSignal]} { [$driver getInst] setDoNotTouch 1 }
+          }
+        }
+        puts "eco: $count delay cells ahead of [get_full_name $pin]"
+        incr delayed
+      }
+    }
+  }
+  if {$delayed == 0} {
+    error "delay_reset_bypass: no bypass input found"
+  }
+}
+
+# Repair slew, capacitance, setup and hold
+# Slew and capacitance get a margin of 10%, because a net that repair makes
+# is judged on its global route and routed longer.
+remove_fillers
+set before [cell_states]
+set guides [net_guides]
+global_route -start_incremental
+set locked [lock_placed]
+set start [clock seconds]
+delay_reset_bypass 3
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
+puts "eco: electrical repair took [expr {[clock seconds] - $start}] s"
+repair_timing -setup -setup_margin 0.0
+remove_buffer_chains
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+puts "eco: repair took [expr {[clock seconds] - $start}] s"
+report_corner_slack eco "after repair"
+report_electrical "after repair"
+legalize_changes $before $locked
+
+# Route the changed nets
+global_route -end_incremental
+unroute_changed $before $guides
+route_changes $build first
+
+# Time the new routes
+extract_corners $build/eco_routed
+report_corner_slack eco rerouted
+report_electrical rerouted
+
+# Repair hold on the final routes
+# Hold was judged on the routes before rerouting, so it is repaired once more
+# on extracted parasitics, and its few buffers are routed incrementally.
+remove_fillers
+set before [cell_states]
+set guides [net_guides]
+global_route -start_incremental
+set locked [lock_placed]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+legalize_changes $before $locked
+global_route -end_incremental
+unroute_changed $before $guides
+route_changes $build hold
+
+# Repair antennas until none is left
+# The ratio margin leaves room for the last nets, which stayed just over the
+# limit (202.6 against 200) with a margin of 10.
+set round 0
+while {[check_antennas] > 0} {
+  incr round
+  if {$round > 5} {
+    puts "eco: antenna violations remain after 5 rounds"
+    break
+  }
+  remove_fillers
+  set before [cell_states]
+  set locked [lock_placed]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  legalize_changes $before $locked
+  route_changes $build "antenna round $round"
+}
+
+# Rename nets again for the netlist
+rename_nets_apart
 
 # Save
 write_db $build/final.odb
@@ -150,5 +359,8 @@ write_verilog $build/final.v
 # Time the result
 extract_corners $build/eco_after
 report_corner_slack eco after
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow
+report_electrical after
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $build/eco_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fast >> $build/eco_electrical_after.rpt
+puts "eco: took [expr {[clock seconds] - $eco_start}] s"
 source [file dirname [info script]]/lanes.tcl
