@@ -83,6 +83,7 @@ proc cell_state {inst} {
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
     dict set states [$inst getName] [cell_state $inst]
   }
   return $states
@@ -116,19 +117,19 @@ proc lock_placed {} {
 
 # Legalize new and resized cells
 # A cell that repair resized keeps its place but may now overlap a locked
-# neighbour, so it is unlocked to move into free space.
+# neighbour, so it is unlocked to move into free space, as are new cells.
 proc legalize_changes {before locked} {
   set block [ord::get_db_block]
-  set resized 0
+  set unlocked 0
   foreach name $locked {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
       $inst setPlacementStatus PLACED
-      incr resized
+      incr unlocked
     }
   }
-  puts "eco: $resized resized cells unlocked"
+  puts "eco: $unlocked new or resized cells unlocked"
   detailed_placement
   foreach name $locked {
     set inst [$block findInst $name]
@@ -285,12 +286,12 @@ proc delay_reset_bypass {count} {
 
 # Repair slew, capacitance, setup and hold
 # Slew and capacitance get a margin of 10%, because a net that repair makes
-# is judged on its global route and routed longer.
-remove_fillers
+# is judged on its global route and routed longer. Fill cells are removed
+# only after the repairs, because insert_buffer stopped with a floating-point
+# exception in the placer's legal-position search once they were removed.
 set before [cell_states]
 set guides [net_guides]
 global_route -start_incremental
-set locked [lock_placed]
 set start [clock seconds]
 delay_reset_bypass 3
 unset_case_analysis [get_ports test_mode]
@@ -303,7 +304,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 report_corner_slack eco "after repair"
 report_electrical "after repair"
-legalize_changes $before $locked
+remove_fillers
+legalize_changes $before [lock_placed]
 
 # Route the changed nets
 global_route -end_incremental
@@ -318,13 +320,12 @@ report_electrical rerouted
 # Repair hold on the final routes
 # Hold was judged on the routes before rerouting, so it is repaired once more
 # on extracted parasitics, and its few buffers are routed incrementally.
-remove_fillers
 set before [cell_states]
 set guides [net_guides]
 global_route -start_incremental
-set locked [lock_placed]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
-legalize_changes $before $locked
+remove_fillers
+legalize_changes $before [lock_placed]
 global_route -end_incremental
 unroute_changed $before $guides
 route_changes $build hold
@@ -341,9 +342,8 @@ while {[check_antennas] > 0} {
   }
   remove_fillers
   set before [cell_states]
-  set locked [lock_placed]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  legalize_changes $before $locked
+  legalize_changes $before [lock_placed]
   route_changes $build "antenna round $round"
 }
 
