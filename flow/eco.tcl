@@ -71,6 +71,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fas
 # global routes.
 est::set_parasitics_src detailed_routing
 
+# Set up the placer's grid
+# With routed parasitics the resizer moves each buffer it inserts to a legal
+# spot, and without the grid that stopped with a floating-point exception.
+check_placement
+
 # Note every cell's master, place and connections
 proc cell_state {inst} {
   set nets {}
@@ -286,9 +291,7 @@ proc delay_reset_bypass {count} {
 
 # Repair slew, capacitance, setup and hold
 # Slew and capacitance get a margin of 10%, because a net that repair makes
-# is judged on its global route and routed longer. Fill cells are removed
-# only after the repairs, because insert_buffer stopped with a floating-point
-# exception in the placer's legal-position search once they were removed.
+# is judged on its global route and routed longer.
 set before [cell_states]
 set guides [net_guides]
 global_route -start_incremental
