@@ -65,11 +65,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fas
 
 # Let the resizer use the extracted parasitics
 # Without a parasitics source the resizer builds no buffered net (RSZ-0075)
-# and repair_design falls back to wire load models (EST-0027). With the
-# detailed-routing source, routed nets keep their extracted parasitics and
-# every net that repair changes or makes is estimated on the incremental
-# global routes.
-est::set_parasitics_src detailed_routing
+# and repair_design falls back to wire load models (EST-0027). The
+# detailed-routing source builds buffer trees from the global routes read
+# back from the guides, which missed pins (RSZ-0074). With the placement
+# source, nets keep their extracted parasitics, and a net that repair changes
+# or makes is estimated on its Steiner tree.
+est::set_parasitics_src placement
 
 # Set up the placer's grid
 # With routed parasitics the resizer moves each buffer it inserts to a legal
