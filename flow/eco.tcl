@@ -73,8 +73,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fas
 est::set_parasitics_src placement
 
 # Set up the placer's grid
-# With routed parasitics the resizer moves each buffer it inserts to a legal
-# spot, and without the grid that stopped with a floating-point exception.
+# The resizer moves each buffer it inserts to a legal spot, and without the
+# placer's grid insert_buffer stopped with a floating-point exception.
 check_placement
 
 # Note every cell's master, place and connections
@@ -276,9 +276,6 @@ proc delay_reset_bypass {count} {
           set name "[$gate getName]_bypass_delay$index"
           insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
             -buffer_name $name -net_name ${name}_out
-          foreach driver [[$input getNet] getITerms] {
-            if {[$driver isOutputSignal]} { [$driver getInst] setDoNotTouch 1 }
-          }
         }
         puts "eco: $count delay cells ahead of [get_full_name $pin]"
         incr delayed
