@@ -299,8 +299,10 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 puts "eco: electrical repair took [expr {[clock seconds] - $start}] s"
-repair_timing -setup -setup_margin 0.0
-remove_buffer_chains
+# Buffer removal merges two nets, and the incremental global router then
+# stopped on a merged route that missed a pin (GRT-0703), so buffers are
+# kept, and remove_buffer_chains is not run here for the same reason.
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 report_corner_slack eco "after repair"
