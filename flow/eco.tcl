@@ -146,14 +146,73 @@ proc legalize_changes {before locked} {
   global_connect
 }
 
+# Find the nets whose wires the detailed router misreads
+# Where two paths of one layer meet at a right angle and one of them ends in
+# an extended point, the router reads them back as one diagonal wire and
+# stops (DRT-1010), even on nets that no repair touched, clock nets among
+# them. The router draws such corners itself, so these nets are unrouted
+# along with the changed ones.
+proc misread_nets {} {
+  set decoder [odb::dbWireDecoder]
+  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+  set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set path -1
+    set layer ""
+    set last {}
+    set last_extended 0
+    set ends {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in $paths} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+        incr path
+      } elseif {$op in $points} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set extended [expr {$op == $::odb::dbWireDecoder_POINT_EXT}]
+        if {$last ne {} && $point ne $last} {
+          set horizontal [expr {[lindex $last 1] == [lindex $point 1]}]
+          set segment [list $path $horizontal [expr {$last_extended || $extended}]]
+          dict lappend ends [list $layer {*}$last] $segment
+          dict lappend ends [list $layer {*}$point] $segment
+        }
+        set last $point
+        set last_extended $extended
+      } elseif {$op in $vias} {
+        set last {}
+      }
+    }
+    set corner 0
+    dict for {end segments} $ends {
+      if {[llength $segments] < 2} continue
+      foreach first $segments {
+        lassign $first first_path first_horizontal first_extended
+        foreach second $segments {
+          lassign $second second_path second_horizontal second_extended
+          if {$first_path != $second_path && $first_horizontal != $second_horizontal
+              && ($first_extended || $second_extended)} {
+            set corner 1
+          }
+        }
+      }
+      if {$corner} break
+    }
+    if {$corner} { lappend found [$net getName] }
+  }
+  return $found
+}
+
 # Unroute the nets that the repair changed
 # A net counts as changed when a cell on it is new, resized, moved or
-# connected differently, which also catches pin swaps. The incremental global
-# router also rips up and reroutes some nets that no cell change touches, so
-# that their guides no longer cover their old wires. The detailed router then
-# joins the old wires to the new guides with diagonal segments and stops
-# (DRT-1010, seen on SRAM tie and data nets), so such nets are unrouted too.
-# Power and special nets are never unrouted.
+# connected differently, which also catches pin swaps. Nets whose guides the
+# incremental global router changed, and the nets that the router would
+# misread, are unrouted as well. Power and special nets are never unrouted.
 proc unroute_changed {before guides} {
   set block [ord::get_db_block]
   set touched {}
@@ -179,6 +238,12 @@ proc unroute_changed {before guides} {
       incr changed_guides
     }
   }
+  set misread 0
+  foreach name [misread_nets] {
+    if {[dict exists $touched $name]} continue
+    dict set touched $name 1
+    incr misread
+  }
   set unrouted 0
   set clock_nets 0
   foreach name [dict keys $touched] {
@@ -190,12 +255,13 @@ proc unroute_changed {before guides} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
-  puts "eco: [dict size $touched] nets changed ($changed_guides by guides alone), $unrouted unrouted, $clock_nets of them clock nets"
+  puts "eco: [dict size $touched] nets to unroute ($changed_guides by guides alone, $misread misread), $unrouted unrouted, $clock_nets of them clock nets"
 }
 
 # Route the unrouted nets in detail
 # Should the router still stop on an old wire, every signal wire apart from
-# the clock nets is removed and the run routes again along the guides.
+# the clock nets that it reads correctly is removed and routed again along
+# the guides.
 proc route_changes {build label} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -204,8 +270,10 @@ proc route_changes {build label} {
   if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
     puts "eco: detailed routing of the changed nets stopped: $message"
     set unrouted 0
+    set misread [misread_nets]
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK" && [$net getName] ni $misread} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
