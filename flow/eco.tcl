@@ -56,6 +56,72 @@ proc report_electrical {label} {
   }
 }
 
+# Find the nets whose wires the detailed router misreads
+# Where two paths of one layer meet at a right angle and one of them ends in
+# an extended point, the router, after extraction has reordered the wires,
+# reads them back as one diagonal wire and stops (DRT-1010), even on nets
+# that no repair touched, clock nets among them. The router draws such
+# corners itself, so they are found on its own wires before each extraction,
+# and these nets are unrouted along with the changed ones.
+proc misread_nets {} {
+  set decoder [odb::dbWireDecoder]
+  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+  set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set path -1
+    set layer ""
+    set last {}
+    set last_extended 0
+    set ends {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in $paths} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+        incr path
+      } elseif {$op in $points} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set extended [expr {$op == $::odb::dbWireDecoder_POINT_EXT}]
+        if {$last ne {} && $point ne $last} {
+          set horizontal [expr {[lindex $last 1] == [lindex $point 1]}]
+          set segment [list $path $horizontal [expr {$last_extended || $extended}]]
+          dict lappend ends [list $layer {*}$last] $segment
+          dict lappend ends [list $layer {*}$point] $segment
+        }
+        set last $point
+        set last_extended $extended
+      } elseif {$op in $vias} {
+        set last {}
+      }
+    }
+    set corner 0
+    dict for {end segments} $ends {
+      if {[llength $segments] < 2} continue
+      foreach first $segments {
+        lassign $first first_path first_horizontal first_extended
+        foreach second $segments {
+          lassign $second second_path second_horizontal second_extended
+          if {$first_path != $second_path && $first_horizontal != $second_horizontal
+              && ($first_extended || $second_extended)} {
+            set corner 1
+          }
+        }
+      }
+      if {$corner} break
+    }
+    if {$corner} { lappend found [$net getName] }
+  }
+  return $found
+}
+
+set misread [misread_nets]
+puts "eco: [llength $misread] nets with corners that the router misreads"
+
 # Time the routed layout
 extract_corners $build/eco_before
 report_corner_slack eco before
@@ -146,68 +212,6 @@ proc legalize_changes {before locked} {
   global_connect
 }
 
-# Find the nets whose wires the detailed router misreads
-# Where two paths of one layer meet at a right angle and one of them ends in
-# an extended point, the router reads them back as one diagonal wire and
-# stops (DRT-1010), even on nets that no repair touched, clock nets among
-# them. The router draws such corners itself, so these nets are unrouted
-# along with the changed ones.
-proc misread_nets {} {
-  set decoder [odb::dbWireDecoder]
-  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
-  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
-  set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    $decoder begin $wire
-    set path -1
-    set layer ""
-    set last {}
-    set last_extended 0
-    set ends {}
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$op in $paths} {
-        set layer [[$decoder getLayer] getName]
-        set last {}
-        incr path
-      } elseif {$op in $points} {
-        set point [lrange [$decoder getPoint] 0 1]
-        set extended [expr {$op == $::odb::dbWireDecoder_POINT_EXT}]
-        if {$last ne {} && $point ne $last} {
-          set horizontal [expr {[lindex $last 1] == [lindex $point 1]}]
-          set segment [list $path $horizontal [expr {$last_extended || $extended}]]
-          dict lappend ends [list $layer {*}$last] $segment
-          dict lappend ends [list $layer {*}$point] $segment
-        }
-        set last $point
-        set last_extended $extended
-      } elseif {$op in $vias} {
-        set last {}
-      }
-    }
-    set corner 0
-    dict for {end segments} $ends {
-      if {[llength $segments] < 2} continue
-      foreach first $segments {
-        lassign $first first_path first_horizontal first_extended
-        foreach second $segments {
-          lassign $second second_path second_horizontal second_extended
-          if {$first_path != $second_path && $first_horizontal != $second_horizontal
-              && ($first_extended || $second_extended)} {
-            set corner 1
-          }
-        }
-      }
-      if {$corner} break
-    }
-    if {$corner} { lappend found [$net getName] }
-  }
-  return $found
-}
-
 # Unroute the nets that the repair changed
 # A net counts as changed when a cell on it is new, resized, moved or
 # connected differently, which also catches pin swaps. Nets whose guides the
@@ -239,7 +243,7 @@ proc unroute_changed {before guides} {
     }
   }
   set misread 0
-  foreach name [misread_nets] {
+  foreach name $::misread {
     if {[dict exists $touched $name]} continue
     dict set touched $name 1
     incr misread
@@ -270,10 +274,9 @@ proc route_changes {build label} {
   if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
     puts "eco: detailed routing of the changed nets stopped: $message"
     set unrouted 0
-    set misread [misread_nets]
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      if {[$net getSigType] eq "CLOCK" && [$net getName] ni $misread} continue
+      if {[$net getSigType] eq "CLOCK" && [$net getName] ni $::misread} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -284,6 +287,7 @@ proc route_changes {build label} {
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   }
   puts "eco: $label detailed routing took [expr {[clock seconds] - $start}] s"
+  set ::misread [misread_nets]
 }
 
 # Delay the test-mode reset bypass
