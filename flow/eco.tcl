@@ -2,6 +2,27 @@
 
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/lane_delays.tcl
+set eco_script [file normalize [info script]]
+
+# Extract a saved copy in a session of its own
+# Extraction reorders the wires of the database that it reads. The detailed
+# router then misread the reordered wires that an ECO keeps, as diagonal
+# wires (DRT-1010) and as 606,362 violations in its first pass, so the ECO
+# session never extracts before it routes. This branch serves the copy.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT).odb
+  extract_corners $::env(ECO_EXTRACT)
+  exit
+}
+proc extract_apart {prefix} {
+  write_db $prefix.odb
+  exec env ECO_EXTRACT=$prefix openroad -exit -no_init -threads 6 $::eco_script >& $prefix.log
+  file delete $prefix.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $prefix\_$corner.spef
+  }
+}
+
 set build $::env(BUILD)
 read_db $build/routed.odb
 set_dont_use $dont_use_cells
@@ -56,74 +77,8 @@ proc report_electrical {label} {
   }
 }
 
-# Find the nets whose wires the detailed router misreads
-# Where two paths of one layer meet at a right angle and one of them ends in
-# an extended point, the router, after extraction has reordered the wires,
-# reads them back as one diagonal wire and stops (DRT-1010), even on nets
-# that no repair touched, clock nets among them. The router draws such
-# corners itself, so they are found on its own wires before each extraction,
-# and these nets are unrouted along with the changed ones.
-proc misread_nets {} {
-  set decoder [odb::dbWireDecoder]
-  set paths [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-    $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
-  set points [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
-  set vias [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
-  set found {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    $decoder begin $wire
-    set path -1
-    set layer ""
-    set last {}
-    set last_extended 0
-    set ends {}
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$op in $paths} {
-        set layer [[$decoder getLayer] getName]
-        set last {}
-        incr path
-      } elseif {$op in $points} {
-        set point [lrange [$decoder getPoint] 0 1]
-        set extended [expr {$op == $::odb::dbWireDecoder_POINT_EXT}]
-        if {$last ne {} && $point ne $last} {
-          set horizontal [expr {[lindex $last 1] == [lindex $point 1]}]
-          set segment [list $path $horizontal [expr {$last_extended || $extended}]]
-          dict lappend ends [list $layer {*}$last] $segment
-          dict lappend ends [list $layer {*}$point] $segment
-        }
-        set last $point
-        set last_extended $extended
-      } elseif {$op in $vias} {
-        set last {}
-      }
-    }
-    set corner 0
-    dict for {end segments} $ends {
-      if {[llength $segments] < 2} continue
-      foreach first $segments {
-        lassign $first first_path first_horizontal first_extended
-        foreach second $segments {
-          lassign $second second_path second_horizontal second_extended
-          if {$first_path != $second_path && $first_horizontal != $second_horizontal
-              && ($first_extended || $second_extended)} {
-            set corner 1
-          }
-        }
-      }
-      if {$corner} break
-    }
-    if {$corner} { lappend found [$net getName] }
-  }
-  return $found
-}
-
-set misread [misread_nets]
-puts "eco: [llength $misread] nets with corners that the router misreads"
-
 # Time the routed layout
-extract_corners $build/eco_before
+extract_apart $build/eco_before
 report_corner_slack eco before
 report_electrical before
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $build/eco_electrical_before.rpt
@@ -215,8 +170,8 @@ proc legalize_changes {before locked} {
 # Unroute the nets that the repair changed
 # A net counts as changed when a cell on it is new, resized, moved or
 # connected differently, which also catches pin swaps. Nets whose guides the
-# incremental global router changed, and the nets that the router would
-# misread, are unrouted as well. Power and special nets are never unrouted.
+# incremental global router changed are unrouted as well. Power and special
+# nets are never unrouted.
 proc unroute_changed {before guides} {
   set block [ord::get_db_block]
   set touched {}
@@ -242,12 +197,6 @@ proc unroute_changed {before guides} {
       incr changed_guides
     }
   }
-  set misread 0
-  foreach name $::misread {
-    if {[dict exists $touched $name]} continue
-    dict set touched $name 1
-    incr misread
-  }
   set unrouted 0
   set clock_nets 0
   foreach name [dict keys $touched] {
@@ -259,13 +208,12 @@ proc unroute_changed {before guides} {
     odb::dbWire_destroy $wire
     incr unrouted
   }
-  puts "eco: [dict size $touched] nets to unroute ($changed_guides by guides alone, $misread misread), $unrouted unrouted, $clock_nets of them clock nets"
+  puts "eco: [dict size $touched] nets to unroute ($changed_guides by guides alone), $unrouted unrouted, $clock_nets of them clock nets"
 }
 
 # Route the unrouted nets in detail
 # Should the router still stop on an old wire, every signal wire apart from
-# the clock nets that it reads correctly is removed and routed again along
-# the guides.
+# the clock nets is removed and routed again along the guides.
 proc route_changes {build label} {
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -275,8 +223,7 @@ proc route_changes {build label} {
     puts "eco: detailed routing of the changed nets stopped: $message"
     set unrouted 0
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      if {[$net getSigType] eq "CLOCK" && [$net getName] ni $::misread} continue
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -287,7 +234,6 @@ proc route_changes {build label} {
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
   }
   puts "eco: $label detailed routing took [expr {[clock seconds] - $start}] s"
-  set ::misread [misread_nets]
 }
 
 # Delay the test-mode reset bypass
@@ -388,7 +334,7 @@ unroute_changed $before $guides
 route_changes $build first
 
 # Time the new routes
-extract_corners $build/eco_routed
+extract_apart $build/eco_routed
 report_corner_slack eco rerouted
 report_electrical rerouted
 
@@ -411,8 +357,8 @@ route_changes $build hold
 set round 0
 while {[check_antennas] > 0} {
   incr round
-  if {$round > 5} {
-    puts "eco: antenna violations remain after 5 rounds"
+  if {$round > 3} {
+    puts "eco: antenna violations remain after 3 rounds"
     break
   }
   remove_fillers
