@@ -133,7 +133,8 @@ E7    nets with misread corners unrouted, found after     8 min      DRT-1010 ag
       extraction (27)
 E8    the same nets found before extraction (1,723        13 min     606,362 violations in the first pass;
       beyond the changed ones)                                       stopped
-E9    extraction in a separate session                    see below  see below
+E9    extraction in a separate session                    over 50    routed: first pass 6,386 violations,
+                                                          min        0 after the last; see below
 ====  ==================================================  =========  ==========================================
 
 In E5 to E9 the repair itself gave the same figures: ``repair_design``
@@ -143,3 +144,51 @@ and swapped pins on 25 (slack -2.052 to +0.011 ns on 162 endpoints, with no
 RSZ-0075), and hold repair inserted 131 buffers (-0.313 to +0.030 ns on 137
 endpoints). 2,184 nets were changed, 1,503 of them with wires, 65 of them
 clock nets on resized or moved flops.
+
+E9
+--
+
+E9 routed the 1,503 changed nets in 667 s to 0 violations, with every other
+wire kept. Its figures, in the functional mode, from the ECO's own timing
+(setup and hold in ns, violator counts in pins):
+
+=================================  ==========  ==========  ==========  ==========  ============  ============
+point                              setup slow  setup fast  hold slow   hold fast   slew (s/f)    cap (s/f)
+=================================  ==========  ==========  ==========  ==========  ============  ============
+R5 routed, nets renamed, extracted  -2.261      +1.881      -0.313      -0.217      257 / 5       169 / 31
+after repair, estimated             +0.011      +1.881      +0.031      +0.030      52 / 5        112 / 5
+changed nets routed, extracted      -2.590      +1.881      +0.033      +0.019      89 / 5        115 / 8
+=================================  ==========  ==========  ==========  ==========  ============  ============
+
+Setup TNS before the ECO was -160.7 ns and hold TNS -3.5 ns. Fanout
+violators fell from 20 to 0. The second hold repair on the extracted routes
+found 7 endpoints under the 0.03 ns margin and inserted 6 buffers. 38 nets
+were unrouted for it (6 of them because their guides changed, 3 clock nets)
+and routed in 410 s. Antenna repair then found 107 nets (213 diodes), 5 nets
+after the first round (493 s) and 2 after the second (408 s), with a ratio
+margin of 20. The third round and the final timing had not finished when
+this record was written, so E9's final figures, shift-mode timing and clock
+skew are not given here.
+
+Weaknesses
+----------
+
+Setup is worse after routing than the repair judged it (+0.011 ns on
+estimates, -2.590 ns extracted). The Steiner estimate of a net whose driver
+was resized or buffered drops its extracted detour, so the repair undervalues
+the long nets round the SRAMs. The worst path was not read in this record.
+A repair on global-route estimates of only those nets, or a second setup
+repair on the extracted routes, has not been tried.
+
+The repair leaves 52 slew and 112 capacitance violators at slow on its own
+estimates. They were not listed. The scan and ``spi_miso`` pads' Liberty
+limits are known to be among them.
+
+Shift-mode hold is not repaired in the ECO, and the bypass delay count (three)
+comes from R5's removal miss, not from a timing of the new layout.
+
+The ECO's hold figures at the start of E9 (-0.313 and -0.217 ns) were within
+0.025 ns of sign-off's on the same layout (R6: -0.290 and -0.202 ns), and on
+the pessimistic side, so a ``HOLD_MARGIN`` of 0.03 ns on the final routes is
+expected to leave about 0.05 ns at sign-off. That has not been checked by a
+sign-off run.
