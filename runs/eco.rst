@@ -152,13 +152,13 @@ E9 routed the 1,503 changed nets in 667 s to 0 violations, with every other
 wire kept. Its figures, in the functional mode, from the ECO's own timing
 (setup and hold in ns, violator counts in pins):
 
-=================================  ==========  ==========  ==========  ==========  ============  ============
-point                              setup slow  setup fast  hold slow   hold fast   slew (s/f)    cap (s/f)
-=================================  ==========  ==========  ==========  ==========  ============  ============
-R5 routed, nets renamed, extracted  -2.261      +1.881      -0.313      -0.217      257 / 5       169 / 31
-after repair, estimated             +0.011      +1.881      +0.031      +0.030      52 / 5        112 / 5
-changed nets routed, extracted      -2.590      +1.881      +0.033      +0.019      89 / 5        115 / 8
-=================================  ==========  ==========  ==========  ==========  ============  ============
+====================================  ==========  ==========  ==========  ==========  ============  ============
+point                                 setup slow  setup fast  hold slow   hold fast   slew (s/f)    cap (s/f)
+====================================  ==========  ==========  ==========  ==========  ============  ============
+R5 routed, nets renamed, extracted     -2.261      +1.881      -0.313      -0.217      257 / 5       169 / 31
+after repair, estimated                +0.011      +1.881      +0.031      +0.030      52 / 5        112 / 5
+changed nets routed, extracted         -2.590      +1.881      +0.033      +0.019      89 / 5        115 / 8
+====================================  ==========  ==========  ==========  ==========  ============  ============
 
 Setup TNS before the ECO was -160.7 ns and hold TNS -3.5 ns. Fanout
 violators fell from 20 to 0. The second hold repair on the extracted routes
