@@ -133,8 +133,8 @@ E7    nets with misread corners unrouted, found after     8 min      DRT-1010 ag
       extraction (27)
 E8    the same nets found before extraction (1,723        13 min     606,362 violations in the first pass;
       beyond the changed ones)                                       stopped
-E9    extraction in a separate session                    over 50    routed: first pass 6,386 violations,
-                                                          min        0 after the last; see below
+E9    extraction in a separate session                    54 min to  routed: first pass 6,386 violations,
+                                                          the save   0 after the last; antennas clean
 ====  ==================================================  =========  ==========================================
 
 In E5 to E9 the repair itself gave the same figures: ``repair_design``
@@ -165,10 +165,11 @@ violators fell from 20 to 0. The second hold repair on the extracted routes
 found 7 endpoints under the 0.03 ns margin and inserted 6 buffers. 38 nets
 were unrouted for it (6 of them because their guides changed, 3 clock nets)
 and routed in 410 s. Antenna repair then found 107 nets (213 diodes), 5 nets
-after the first round (493 s) and 2 after the second (408 s), with a ratio
-margin of 20. The third round and the final timing had not finished when
-this record was written, so E9's final figures, shift-mode timing and clock
-skew are not given here.
+after the first round (493 s), 2 after the second (408 s) and none after the
+third (372 s), with a ratio margin of 20. ``final.odb`` was written after
+that. The final extraction and timing had not finished when this record was
+written, so E9's final figures, shift-mode timing and clock skew are not
+given here.
 
 Weaknesses
 ----------
