@@ -133,8 +133,8 @@ E7    nets with misread corners unrouted, found after     8 min      DRT-1010 ag
       extraction (27)
 E8    the same nets found before extraction (1,723        13 min     606,362 violations in the first pass;
       beyond the changed ones)                                       stopped
-E9    extraction in a separate session                    54 min to  routed: first pass 6,386 violations,
-                                                          the save   0 after the last; antennas clean
+E9    extraction in a separate session                    54 min 35  routed: first pass 6,386 violations,
+                                                                     0 after the last; antennas clean
 ====  ==================================================  =========  ==========================================
 
 In E5 to E9 the repair itself gave the same figures: ``repair_design``
@@ -158,6 +158,7 @@ point                                 setup slow  setup fast  hold slow   hold f
 R5 routed, nets renamed, extracted     -2.261      +1.881      -0.313      -0.217      257 / 5       169 / 31
 after repair, estimated                +0.011      +1.881      +0.031      +0.030      52 / 5        112 / 5
 changed nets routed, extracted         -2.590      +1.881      +0.033      +0.019      89 / 5        115 / 8
+final, after antenna rounds            -2.585      +1.881      -0.005      +0.016      87 / 5        106 / 8
 ====================================  ==========  ==========  ==========  ==========  ============  ============
 
 Setup TNS before the ECO was -160.7 ns and hold TNS -3.5 ns. Fanout
@@ -166,10 +167,12 @@ found 7 endpoints under the 0.03 ns margin and inserted 6 buffers. 38 nets
 were unrouted for it (6 of them because their guides changed, 3 clock nets)
 and routed in 410 s. Antenna repair then found 107 nets (213 diodes), 5 nets
 after the first round (493 s), 2 after the second (408 s) and none after the
-third (372 s), with a ratio margin of 20. ``final.odb`` was written after
-that. The final extraction and timing had not finished when this record was
-written, so E9's final figures, shift-mode timing and clock skew are not
-given here.
+third (372 s), with a ratio margin of 20. The whole run took 3,275 s. Final
+setup TNS is -32.0 ns and hold TNS -0.005 ns, and the 213 diodes left 12
+fanout violators at each corner. Shift-mode timing, the reset removal and the
+clock skew of E9's final layout were not measured (``scripts/clock_report.tcl``
+was run only on R5's final layout, where ``core_clk`` skew read 0.796 ns at
+slow on its incomplete clock parasitics).
 
 Weaknesses
 ----------
