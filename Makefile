@@ -82,7 +82,7 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
 	$(call inputs,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
-	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/eco.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
 	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)

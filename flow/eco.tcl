@@ -16,7 +16,7 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 proc extract_apart {prefix} {
   write_db $prefix.odb
-  exec env ECO_EXTRACT=$prefix openroad -exit -no_init -threads 6 $::eco_script >& $prefix.log
+  exec env ECO_EXTRACT=$prefix openroad -exit -no_init -threads [ord::thread_count] $::eco_script >& $prefix.log
   file delete $prefix.odb
   foreach corner {slow fast} {
     read_spef -corner $corner $prefix\_$corner.spef
@@ -30,6 +30,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]

@@ -116,8 +116,8 @@ foreach object $kept {
 }
 
 # Route the SRAM clock nets again with the signal nets
-# The detailed router cannot read back its own wires into an SRAM clock pin,
-# which end in a non-orthogonal step (DRT-1010), so those nets lose their
+# In run X1c the detailed router misread its own wires into two SRAM clock
+# pins as non-orthogonal (DRT-1010), so the clock nets into SRAMs lose their
 # wires and are routed again in the second pass.
 set sram_clock_nets 0
 foreach net [$block getNets] {
@@ -134,9 +134,18 @@ puts "route: clock routing took [expr {[clock seconds] - $start}] s, [expr {[lle
 
 # Measure the routed clock trees
 # Only the clock nets carry wires at this point, so these arrivals come from
-# extracted clock wires without their final neighbours.
-extract_corners $build/route_clock
-report_clock_arrivals route "clock routes"
+# extracted clock wires without their final neighbours. Extraction runs on a
+# copy in a session of its own, because it rewrites the wires that it reads,
+# and the router then misreads some of them as non-orthogonal (DRT-1010).
+write_db $build/route_clock.odb
+exec env MEASURE_ODB=$build/route_clock.odb MEASURE_STAGE=route MEASURE_LABEL=clock\ routes \
+  openroad -exit -no_init -threads [ord::thread_count] [file dirname [info script]]/clock_measure.tcl \
+  >& $build/route_clock.log
+set measure [open $build/route_clock.log]
+foreach line [split [read $measure] "\n"] {
+  if {[string match "route: *" $line]} { puts $line }
+}
+close $measure
 
 # Route the signal nets in detail
 set start [clock seconds]

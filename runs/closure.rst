@@ -88,3 +88,64 @@ X4      0.408                   3.263 ns
 The spread fell by 0.08 ns while the insertion grew by 0.19 ns, because the
 tails behind the clock gates delayed the register tree further. The flow
 keeps two passes.
+
+A1, the changed RTL through placement
+-------------------------------------
+
+A1 took the RTL with the bank request registers, the pairs' fold status
+copies and the always-driven ``spi_miso`` through placement with the fitted
+wire RC (``flow/wire_rc.tcl``). Setup after placement was -1.551 ns at slow
+(TNS -10.9 ns). The worst path was the normalizer's 40-bit negation, which
+synthesis had mapped as a ripple of ``sg13g2_nor2_2`` and inverters from
+``magnitude[1]`` to ``magnitude[37]``::
+
+    0.395  u_core.u_back.u_normalizer.magnitude[1]_reg/Q
+    ...    36 stages of nor2_2 and inv_8
+    9.431  u_core.u_back.u_normalizer.magnitude[37]_reg/D
+           slack -1.551 (VIOLATED)
+
+Yosys's stock carry map ripples, and ABC keeps the chain. Synthesis now maps
+every carry chain to a Han-Carlson tree (``+/choices/han-carlson.v``). The
+outline check then read 52.75% against 52.79% with the ripple map, so the
+prefix tree costs no area once ABC has mapped it. A1 was stopped at the clock
+tree stage.
+
+A2, the same with the prefix carry map
+--------------------------------------
+
+==========================  =============  ===========  ===============
+point                       setup slow     TNS          hold slow/fast
+==========================  =============  ===========  ===============
+A1 after placement          -1.551         -10.909      -0.623 / -0.270
+A2 after placement          -0.788         -1.320       -0.631 / -0.273
+A2 after the clock tree     -1.891         -16.319      -0.008 / +0.011
+==========================  =============  ===========  ===============
+
+A2's ``core_clk`` was -0.160 ns after placement, on the interpolator's
+product and a pair's accumulator. Its worst figure was a scan path in the
+lane 0 group, from the lockup latch ``scan_lockup_0_1`` across the die to
+``u_lane_rx0.capture_data[0]`` (0.72 pF unbuffered, 5.1 ns slew), which
+placement's setup repair had unbuffered. The routing stage's electrical
+repair buffers it (a trial ``repair_design`` on the clock tree database took
+its slew from 5.11 to 0.30 ns).
+
+At the clock tree stage the worst paths were recovery paths from ``rst_n``
+into the lane reset synchronizers, -1.891 ns against a 8.51 ns bound. Hold
+repair had met removal at the core reset synchronizer by four delay cells on
+``rst_n`` behind its pad, which every other load of ``rst_n`` then shared::
+
+    4.284  u_pad_rst_n.u_cell/p2c
+    5.439  hold22942/X (sg13g2_dlygate4sd3_1)
+    6.376  hold22947/X (sg13g2_dlygate4sd3_1)
+    7.181  hold23190/X (sg13g2_dlygate4sd3_1)
+    9.823  u_core.u_front.u_lane_rx0.u_lane_reset.stages[0]_reg/RESET_B
+           slack -1.891 (VIOLATED)
+
+Removal at the two stages of a reset synchronizer needs no timing: on a
+release at a clock edge only the first stage can go metastable, since the
+second loads the first stage's reset value, and the second stage resolves
+it. ``constraints/func.sdc`` now releases removal from ``rst_n`` at the
+core-domain synchronizer stages, with that reason. The tree itself came out
+with 0.313 ns of ``core_clk`` spread over 9,293 sinks (0.489 ns in R5) and
+3.189 ns of insertion at slow, and lane spreads of 0.09 to 0.12 ns. Clock pin
+slew reached 0.259 ns at slow on ``u_delay_line3``'s SRAM clock pin.
