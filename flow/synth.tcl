@@ -46,11 +46,16 @@ opt -fast -full -keepdc
 memory_map
 opt -full -keepdc
 
-# Map carry chains to a parallel prefix
+# Map the normalizer's carry chains to a parallel prefix
 # The stock carry map ripples, and ABC keeps the chain: the normalizer's
 # 40-bit negation took 9.4 ns at the slow corner after placement (run A1).
 # The Han-Carlson tree has log2(n) + 1 levels at half Kogge-Stone's area.
-techmap -map +/techmap.v -map +/choices/han-carlson.v
+# Mapped everywhere, the trees' wires overflowed global routing in the delay
+# model, interpolators and pairs (run A2), so the other units keep the
+# ripple map.
+select -assert-min 1 {t:$alu} a:src=*normalizer.sv* %i
+techmap -map +/techmap.v -map +/choices/han-carlson.v a:src=*normalizer.sv*
+techmap
 opt -fast -keepdc
 abc
 opt -fast -keepdc
