@@ -31,7 +31,11 @@ the top bits of a binary and a Gray pointer). Only flops that never leave
 their reset value are removed. Each flop is named after the register bit that
 it drives, with the suffix ``_reg`` (``u_core.u_spi.state[0]_reg``), so that
 the sign-off tool's comparison of the final netlist with the RTL finds a
-partner for every register. Logic is mapped by
+partner for every register. The normalizer's carry
+chains are mapped to Han-Carlson prefix trees, since its 40-bit negation
+rippled through 9.4 ns at the slow corner (run A1), and every other unit
+keeps the stock carry map, because prefix trees everywhere overflowed global
+routing (run A2). Logic is mapped by
 ABC with the script in ``flow/abc.script``, which maps for delay with area
 recovery and then buffers and sizes the netlist. ABC's default script maps
 this design into chains of the weakest cells. Pads, SRAMs, clock gates and the
@@ -165,17 +169,25 @@ sign-off tool reads it: the kit's OpenRCX rules (``IHP_rcx_patterns.rules``)
 give nominal values, and the slow and fast corners take capacitance scaled
 by 1.12 and 0.88 (``extract_corners`` in ``flow/views.tcl``).
 
-The ECO stage reads ``routed.odb``, extracts its parasitics, removes the
-fill, and repairs slew, capacitance, setup and hold with every placed cell
-locked, so that only new and resized cells move. The changed nets are routed
-globally again, and then every signal wire is removed and routed in detail
-along the global routes, because rerouting only the changed nets left wires
-that the detailed router read as non-orthogonal (DRT-1010). Detailed routes
-run longer than global ones and break the antenna rule on some nets, so up to
-three rounds follow of fill removal, antenna repair, fill and incremental
-detailed routing, until ``check_antennas`` is clean. The stage writes
-``final.odb``, ``final.def``, ``final.sdc`` and ``final.v``. Every later step
-(views, GDS, sign-off) reads ``final.odb``.
+The ECO stage reads ``routed.odb`` and times it on parasitics extracted from
+a copy in a session of its own, because extraction reorders the wires it
+reads and the detailed router then misread kept wires as non-orthogonal
+(DRT-1010, runs E6 to E8 in ``runs/eco.rst``). Nets that share a cell's name
+are renamed first, since the SPEF reader dropped their wires. Repair uses the
+extracted parasitics for every net it keeps and a Steiner estimate with the
+fitted wire RC for every net it changes or makes (without a parasitics source
+the resizer builds no buffered net, RSZ-0075). With every placed cell locked,
+it repairs slew and capacitance with a 10% margin, setup without removing
+buffers (a removed buffer merged two routes, GRT-0703), and hold with
+``scan_en`` free. Three delay cells then go on the test-mode bypass input of
+each reset synchronizer's output gate, where ``rst_n`` reaches the clear pins
+in the shift mode. Only the nets on new, resized, moved or reconnected cells,
+and those whose global routes changed, lose their wires and are routed
+again, so clock nets keep their routes unless a cell on them changed. Hold is
+then repaired once more on the extracted new routes, and antenna repair runs
+until ``check_antennas`` is clean. The stage writes ``final.odb``,
+``final.def``, ``final.sdc`` and ``final.v``. Every later step (views, GDS,
+sign-off) reads ``final.odb``.
 
 Scan chains
 -----------
