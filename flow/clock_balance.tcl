@@ -288,15 +288,17 @@ proc remove_chain {insts} {
 
 # Choose the tail cells for a delay from the hub to a sink
 # A tail is a buffer that taps the hub and drives the wire to the sink, more
-# buffers for delay, and a buffer at the sink. A short tail may be the tap alone. The
-# tap's size sets the fine step.
+# buffers for delay, and a buffer at the sink. A short tail may be the tap
+# alone, a weak tap only up to 50 um: an sg13g2_buf_2 alone on 196 um into
+# an SRAM's two clock pins gave 0.259 ns of slew at slow (A2). The tap's size
+# sets the fine step.
 proc plan_tail {delay length_um} {
   set best {}
   set best_error 1e9
   lassign [tail_cells] small small_delay medium medium_delay large large_delay
   foreach tap {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} {
     set tap_delay [tail_tap_delay $tap $length_um]
-    if {$length_um <= 150 && abs($delay - $tap_delay) < $best_error} {
+    if {$length_um <= ($tap eq "sg13g2_buf_2" ? 50 : 150) && abs($delay - $tap_delay) < $best_error} {
       set best_error [expr {abs($delay - $tap_delay)}]
       set best [list $tap]
     }
