@@ -59,7 +59,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 puts "route: electrical repair took [expr {[clock seconds] - $start}] s"
-repair_timing -setup -setup_margin 0.0
+# Setup is repaired with a margin of 0.2 ns, the gap between the global-route
+# estimate and extraction on the worst setup slack of R5's routed layout with
+# the fitted wire RC (runs/parasitics.rst).
+repair_timing -setup -setup_margin 0.2
 remove_buffer_chains
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 set_case_analysis 0 [get_ports scan_en]
