@@ -54,13 +54,15 @@ and the verdicts and report excerpts of R5 and R6 are in `runs/signoff/`.
 
 ## RTL freeze and outline
 
-The RTL is frozen at its state of commit `e537280`, the last change to
-`rtl/`. The outline is fixed from the frozen design: core 2,086.56 um square,
-die 2,786 um square, with the scan netlist's cells and macros at 51.28% of the
-core (`make check-outline`, which runs `scripts/utilization.py` on the
-floorplan and holds it to 52% within one point). A later RTL change needs a
-reason from a report, a review finding or a failing test, and is listed in the
-specification's section on the RTL freeze. None has been made.
+The RTL was frozen at commit `e537280`, and the outline is fixed from it:
+core 2,086.56 um square, die 2,786 um square (`make check-outline`, which
+runs `scripts/utilization.py` on the floorplan and holds the scan netlist's
+cells and macros to 52% of the core within one point). Three changes came
+after the freeze, each with its reason from R6's reports, and are listed in
+the specification's section on the RTL freeze: the banks register the
+normalizer's and the host's requests before arbitration, each pair keeps its
+own copy of the fold status fields, and `spi_miso` is driven by a plain
+16 mA pad. With them the scan netlist holds 52.76% of the fixed core.
 
 ## Requirements
 
