@@ -42,7 +42,21 @@ R6      R5's layout, nets renamed apart from cells  sign-off       -1.808    -10
 C1      equal lane capture delays                   clock tree     -0.514    —          +0.004     —         —      —
 F1      R6's GDS, gap fill on Metal2 to Metal5      sign-off DRC   —         —          —          —         0      —
 F2      F1, pieces under 1 um wide dropped          sign-off DRC   —         —          —          —         0      —
+E9      ECO on R5's routed layout, changed nets     routed         -2.585    -32.0      -0.005     0         0      —
+        rerouted only, extracted
+X1b     R5's tree, clock nets routed first          clock routes   —         —          —          0         0      —
+X2      R5, regions for the shared units            place          -12.076   —          —          —         —      —
+X3      R5, central region only                     place          -12.371   —          —          —         —      —
+X4      R5, four leaf passes                        clock tree     —         —          —          —         —      —
+A1      bank request registers, fitted wire RC      place          -1.551    -10.909    -0.623     —         —      52.79%
+A2      A1 with prefix carry trees everywhere       place          -0.788    -1.320     -0.631     —         —      52.75%
+A2      A2's clock tree                             clock tree     -1.891    -16.319    -0.008     —         —      —
+A2      A2's global route, stopped after 351        global route   —         —          —          —         —      —
+        extra iterations without convergence
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
+
+A1's and A2's utilization is that of the outline check on the scan netlist.
+X1 to X4, A1 and A2 are recorded in ``closure.rst`` and E9 in ``eco.rst``.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
 four are metal density rules); earlier DRC figures are the detailed router's

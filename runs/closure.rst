@@ -149,3 +149,16 @@ core-domain synchronizer stages, with that reason. The tree itself came out
 with 0.313 ns of ``core_clk`` spread over 9,293 sinks (0.489 ns in R5) and
 3.189 ns of insertion at slow, and lane spreads of 0.09 to 0.12 ns. Clock pin
 slew reached 0.259 ns at slow on ``u_delay_line3``'s SRAM clock pin.
+
+A2's global routing did not converge. Its first pass left 39,028 overflow
+(a trial with no extra iterations on A2's clock tree database), against
+29,491 on R5's, mostly vertical segments over the SRAMs where both vertical
+layers are blocked. The growth sat in the arithmetic units: congestion
+entries in the delay model rose from 102 to 1,337, in ``u_interp3`` from 33
+to 919 and in ``u_pair_p01`` from 422 to 1,316, where the prefix trees add
+wires across each adder. After 351 extra iterations the router was still
+disabling the clock nets' spacing rule to reduce congestion (GRT-0273), and
+the run was stopped. Two trials on the same database did not converge within
+50 iterations either, one with the layer reserves lowered to 0.45, 0.35,
+0.10 and 0.10 and one with TopMetal1 open to signals. The prefix map is
+therefore kept for the normalizer alone.
