@@ -65,13 +65,15 @@ set_multicycle_path -setup 3 -from $host_inputs -to [get_clocks core_clk]
 set_multicycle_path -hold 2 -from $host_inputs -to [get_clocks core_clk]
 
 # rst_n is released into two-stage reset synchronizers in the core clock
-# domain. A release near a clock edge can leave only the first stage
-# metastable, because the second stage's D input is the first stage's reset
-# value at that edge, and the second stage resolves it. Removal is therefore
-# not timed at these stages, which keeps hold repair from delaying rst_n ahead
-# of the lane reset synchronizers, whose recovery is bound below. Recovery
-# stays timed as a three-cycle path.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core.u_core_reset.stages*_reg/RESET_B u_core.u_front.u_lane_rx*.u_read_reset.stages*_reg/RESET_B}]
+# domain, which treat it as asynchronous. A release near a clock edge can
+# leave only the first stage metastable, because the second stage's D input
+# is the first stage's reset value at that edge, and the second stage
+# resolves it. Removal is therefore not timed at these stages, which keeps
+# hold repair from delaying rst_n ahead of the lane reset synchronizers.
+# Recovery is bound to one core period from the pin, like the lane resets.
+set core_reset_stages [get_pins {u_core.u_core_reset.stages*_reg/RESET_B u_core.u_front.u_lane_rx*.u_read_reset.stages*_reg/RESET_B}]
+set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
 
 # The spi_miso and irq registers change at most once in three core
 # cycles, which the RTL asserts. Give the outputs three core cycles.

@@ -573,7 +573,8 @@ each of these registers. Removal from ``rst_n`` is not timed at the two stages
 of the core-domain reset synchronizers (the core's and each lane's read side).
 A release near a clock edge can leave only the first stage metastable, since
 the second stage loads the first stage's reset value at that edge, and the
-second stage resolves it. Their recovery stays timed. In the shift mode
+second stage resolves it. Their recovery is bound to one core period from
+the pin, as for the lane reset synchronizers. In the shift mode
 ``rst_n`` reaches every clear pin past the synchronizers, and removal is timed
 there.
 
