@@ -30,6 +30,11 @@ PLACE_DENSITY := 0.60
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
+# Routing
+# Placement and the clock tree estimate wires on Metal2 to Metal5. Routing
+# also opens TopMetal1, the only vertical layer over the SRAMs.
+ROUTE_TOP_LAYER := TopMetal1
+
 # Clock tree
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
@@ -38,7 +43,7 @@ HOLD_MARGIN := 0.03
 
 export TMPDIR := /tmp
 export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION CORE_SIDE \
-  MACRO_HALO CHANNEL_LIMIT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MACRO_HALO CHANNEL_LIMIT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TOP_LAYER \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
@@ -82,10 +87,10 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
 	$(call inputs,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
-	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 $(BUILD)/eco.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
-	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 # Run a stage with its log and time
 define run_stage

@@ -31,8 +31,8 @@ read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 source [file dirname [info script]]/wire_rc.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER)
 set block [ord::get_db_block]
 set eco_start [clock seconds]
 

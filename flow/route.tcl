@@ -19,9 +19,12 @@ source [file dirname [info script]]/clock_balance.tcl
 # Metal2 carries most pin access, so it keeps the largest reserve, which
 # shortens detailed routing. With 0.65 on Metal2 and 0.5 on Metal3 on a
 # 1,995.84 um core, three tiles at an SRAM's pin edge and at the lane 3 fence
-# stayed one track over.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# stayed one track over. The SRAMs block both vertical layers below
+# TopMetal1, and with the bank request registers global routing on Metal2 to
+# Metal5 did not converge in over 200 extra iterations (runs A2 and C), so
+# TopMetal1 is open to signals as well.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER)
 
 # Give clock nets double spacing
 # Double spacing halves the coupling of clock wires to their neighbours, so
@@ -33,11 +36,16 @@ set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
 
 # Route globally
 set start [clock seconds]
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+# Leave the last overflow to the detailed router
+# Tiles over the SRAMs have no vertical capacity below TopMetal1, and the
+# router kept rerouting there without converging, so routing goes on after
+# 50 extra iterations and the final congestion report gives what is left.
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 puts "route: global routing took [expr {[clock seconds] - $start}] s"
 
 # Time on global routes
