@@ -162,3 +162,45 @@ the run was stopped. Two trials on the same database did not converge within
 50 iterations either, one with the layer reserves lowered to 0.45, 0.35,
 0.10 and 0.10 and one with TopMetal1 open to signals. The prefix map is
 therefore kept for the normalizer alone.
+
+C, the closing run from a clean checkout
+----------------------------------------
+
+C is ``make signoff`` from a clean checkout on 8 threads, started at commit
+``a55ecfc`` into an empty build folder (two earlier starts were stopped in
+synthesis and placement to take the clock tail and constraint fixes above).
+Up to the clock tree:
+
+==========================  =============  ===========  ===============
+point                       setup slow     TNS          hold slow/fast
+==========================  =============  ===========  ===============
+C after placement           -0.788         -4.489       -0.622 / -0.270
+C after the clock tree      -1.784         -4.414       -0.003 / +0.021
+==========================  =============  ===========  ===============
+
+``core_clk`` was -0.773 ns after placement and -0.542 ns after the tree, on
+frame control's 48-bit step counter (``step_next[47]``), whose carry chain
+keeps the stock map. The worst figure at both points is the lane 0 lockup
+latch path above. The recovery paths from ``rst_n`` now pass with 0.39 ns.
+The ``core_clk`` tree has 0.294 ns of spread over 9,293 sinks and 3.171 to
+3.466 ns of insertion at slow, clock pin slew is 0.145 ns at slow, and the
+lane bit spread on the gate's arcs is 0.32 to 0.43 ns at slow and 0.31 to
+0.34 ns at fast.
+
+C's global routing on Metal2 to Metal5 then ran 221 extra iterations in
+about 17 minutes without converging, like A2's. A trial with no extra
+iterations on C's clock tree database left 37,447 overflow against R5's
+29,491, again mostly over the SRAMs, with the congestion entries of the
+delay model at 1,174 against 102, of ``u_pair_p01`` at 1,106 against 422
+and of frame control at 573 against 159, so the prefix trees were not its
+main cause. The bank request registers and the pairs' fold status copies add
+buses across the die: each bank's read data now reaches the host's collector
+as well as the normalizer's, and frame control's fold fields reach six copies.
+The vertical layers below TopMetal1 are blocked over every SRAM, and the free
+vertical channels across the middle rows are about 500 um wide in all.
+Routing therefore opens TopMetal1 (``ROUTE_TOP_LAYER``), and global routing
+goes on after 50 extra iterations with what is left reported. C's route
+stage was restarted at commit ``57fa4c0``. Synthesis, floorplan, power grid,
+placement and clock tree stayed as built, because their inputs are unchanged
+by content, so C's result is the one a clean build of ``57fa4c0`` gives on 8
+threads.
