@@ -155,11 +155,16 @@ timing repair on nets rerouted in between stopped on a net with disconnected
 segments (GRT-0267). The stage then repairs antennas with ``sg13g2_antennanp``
 diodes, fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` before
 detailed routing (decap cells break rule M1.b), and routes in detail on
-Metal2 to Metal5, and counts the nets that break the antenna rule. Clock nets
-carry a non-default rule of double spacing (0.42 um on Metal2 to Metal5),
-which halves their coupling to neighbouring signal wires. They are routed in
-detail first, while every other signal pin is taken off its net, because the
-detailed router has no net filter. Their arrivals are then measured on
+Metal2 to TopMetal1, and counts the nets that break the antenna rule.
+TopMetal1 is open to signals because the SRAMs block both vertical layers
+below it, and global routing on Metal2 to Metal5 did not converge after the
+bank request registers came in (runs A2 and C). It goes on after 30 extra
+iterations and reports the overflow that is left. A non-default rule of
+double spacing on the clock nets was tried and dropped: with overflow left,
+the global router takes the rule off one net after each 50 iterations and
+starts again. Clock nets are routed in detail first, while every other
+signal pin is taken off its net, because the detailed router has no net
+filter. Their arrivals are then measured on
 extracted clock wires, and the signal nets are routed around the finished
 clock wires. It writes
 ``routed.odb``, then extracts parasitics and reports slack at both corners.

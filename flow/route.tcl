@@ -26,12 +26,6 @@ source [file dirname [info script]]/clock_balance.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER)
 
-# Give clock nets double spacing
-# Double spacing halves the coupling of clock wires to their neighbours, so
-# that clock arrivals change little when the signal nets are routed around
-# them. Width stays at the minimum, since wider leaf wires block pin access.
-create_ndr -name clock_spacing -spacing {Metal2:Metal5 0.42}
-assign_ndr -ndr clock_spacing -all_clocks
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
@@ -44,8 +38,11 @@ pin_access
 # Leave the last overflow to the detailed router
 # Tiles over the SRAMs have no vertical capacity below TopMetal1, and the
 # router kept rerouting there without converging, so routing goes on after
-# 50 extra iterations and the final congestion report gives what is left.
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+# 30 extra iterations and the final congestion report gives what is left.
+# Clock nets get no double-spacing rule: while overflow is left, the router
+# drops that rule from one net after each 50 iterations and starts again,
+# which did not end in 200 iterations (run C).
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 puts "route: global routing took [expr {[clock seconds] - $start}] s"
 
 # Time on global routes
