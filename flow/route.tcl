@@ -26,6 +26,18 @@ source [file dirname [info script]]/clock_balance.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER)
 
+# Take the tree builder's spacing rules off the clock root nets
+# While overflow is left over the SRAMs, the global router drops such a rule
+# from one net after each round of extra iterations and starts the round
+# again (GRT-0273), so the rules would only prolong global routing.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "route: spacing rules taken off $ruled clock nets"
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
