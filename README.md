@@ -13,17 +13,19 @@ cells before scan.
 
 ![Routed layout](runs/signoff/layout.png)
 
-**Status: not signed off.** `make signoff` ran end to end from a clean
-checkout (run R5, commit `ae2d674`): 1 h 40 min to build the GDS and views
-and 37 min for the sign-off run and the own checks. Its verdict is
-SIGNOFF FAIL, with seven checks and two own checks unable to read the final
-netlist, where clock-balancing buffers and their nets shared names. The ECO
-stage now renames such nets; R6 applied that rename to R5's layout and reran
-the sign-off: 24 checks pass, and routed setup (-1.81 ns), hold (-0.29 ns),
-electrical limits, clock slew, one antenna net and metal density fail. With
-the redrawn metal fill, the sign-off DRC of R6's layout passes (run F2). The
-RTL is frozen and the outline is fixed. Every miss is a row in
-`signoff/pending`; see [Open items](#open-items).
+**Status: not signed off.** The last complete sign-off is R6 (R5's layout
+at commit `ae2d674` with its nets renamed): 24 checks pass, and routed setup
+(-1.81 ns), hold (-0.29 ns), electrical limits, clock slew, one antenna net
+and metal density fail. Since then the RTL has three changes after freeze
+(bank request registers, the pairs' fold status copies, an always-driven
+`spi_miso`), the metal fill reaches every density rule (run F2), the flow
+reads wire RC fitted to extraction, routes clock nets first and opens
+TopMetal1, the ECO reroutes only the nets it changes and repairs hold on its
+final routes, and the lane spread is judged on the arcs the rise-only gate
+takes. Run C (`make signoff` from a clean checkout) takes all of it through
+the flow; the table below gives R6's sign-off figures until C's land in
+`runs/signoff/`. Every miss is a row in `signoff/pending`; see
+[Open items](#open-items).
 
 ## Targets against results
 
