@@ -204,3 +204,32 @@ stage was restarted at commit ``57fa4c0``. Synthesis, floorplan, power grid,
 placement and clock tree stayed as built, because their inputs are unchanged
 by content, so C's result is the one a clean build of ``57fa4c0`` gives on 8
 threads.
+
+The first restart still carried the clock spacing rule, and the tree builder
+gives the 114 clock root nets a rule of its own. With overflow left, the
+global router takes such a rule off one net at the end of each round of
+extra iterations and starts the round again::
+
+    [INFO GRT-0102] Start extra iteration 29/30
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_core.u_front.u_delay_model.g_channel\[2\].apply_clock
+    [INFO GRT-0102] Start extra iteration 1/30
+
+The route stage now takes every spacing rule off before global routing
+(commit ``4476175``). With TopMetal1 open, C's global routing then ended
+after 31 extra iterations (569 s) with 4 tiles of overflow on Metal5::
+
+    Metal5         1270170        190935           15.03%             1 /  0 /  4
+    TopMetal1       206381          9879            4.79%             0 /  0 /  0
+    Total          3650793        819322           22.44%             1 /  0 /  4
+
+Repair on the global routes, with the 0.2 ns setup margin, took ``core_clk``
+from -1.669 to -0.747 ns on its own estimate and left 18 endpoints, all on
+frame control's step counter::
+
+       0* |  ... |   -1.669 |      -19.6 |      -53.7 |    198 | u_core.u_back.u_pair_p01.product...
+    final |  ... |   -0.747 |       -2.2 |       -5.6 |     18 | u_core.u_back.u_frame_ctrl.step_n...
+
+The step counter's 48-bit increment keeps the stock carry map, and sizing
+and buffering cannot shorten its carry chain. Mapping frame control's carry
+chains to the prefix tree as well is the next change for setup; it was not
+made here because it reruns the whole flow.
