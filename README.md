@@ -109,29 +109,32 @@ about 45 minutes more (run R5).
 
 ## Open items
 
-* HEAD's flow differs from R5's in two steps that came after it and have not
-  run end to end: the ECO stage's renaming of nets that share a cell's name
-  (applied by hand in R6) and equal hold delays on the lane captures (run C1,
-  tree stage only).
-* Routed setup misses by 1.81 ns (34 endpoints) and hold by 0.29 ns. The
-  worst paths cross the die between the pair engines, the normalizer and the
-  six banks, whose central rows force detours. Repair at global route reaches
-  0 ns on its own estimate, and legalization and rerouting take it back to
-  about -2.4 ns; the ECO can size but not buffer routed nets (RSZ-0075), and
-  its hold repair is judged on routes that its full reroute replaces.
-* Electrical limits miss on the banks' read select (slew up to 5.05 ns) and
-  capacitance on 130 pins, and clock pin slew reaches 198 ps at the typical
-  corner against 150 after the ECO's full reroute.
-* `core_clk` skew is 0.924 ns at slow after routing, from 0.489 ns at the
-  clock tree stage; the ungated register tree's own spread limits it.
-* The lane bit spread misses at the slow corner on the timer's worst arcs,
-  which also time a fall through the rise-only delay cell that the AND gate
-  does not take. Run C1 brings the gate-arc spread to 0.29 to 0.35 ns at the
-  tree stage; the timer's arcs stay near 1 ns.
-* Shift-mode removal from `rst_n` misses by 0.68 ns at slow; no repair step
-  times the shift constraints.
-* One antenna net remains at a ratio of 202.6 against 200.
+* No sign-off has run on the current flow. Run C (`make signoff` from a clean
+  checkout) builds it; its figures are recorded in `runs/closure.rst` as the
+  stages finish, and the figures in the table above are R6's.
+* Setup: after repair on global routes C leaves -0.747 ns on frame control's
+  48-bit step counter (18 endpoints), whose carry chain keeps the stock map.
+  Mapping frame control's carry chains to the prefix tree, as the
+  normalizer's are, is the next change; it reruns the whole flow.
+* Global routing needs TopMetal1 for vertical crossings over the SRAMs since
+  the bank request registers came in, and leaves 4 tiles of overflow on
+  Metal5 to the detailed router (run C). The clock nets lost their spacing
+  rule for it.
+* The own ECO stage repairs hold in the functional session with `scan_en`
+  free; the shift mode's other hold checks are timed only at sign-off,
+  because the multi-mode timer here crashed on a shift-mode path. Shift-mode
+  removal from `rst_n` is met by delay cells on the reset bypass, measured so
+  far only on an unextracted probe.
+* `core_clk` insertion reaches 3.466 ns at the clock tree stage against 3.5,
+  so routing may take it over. Skew is 0.294 ns there against 0.6.
+* Placement guides for the normalizer and the host's units were tried and
+  dropped (runs X2 and X3): the placer fails on regions on this floorplan
+  (GPL-0305), and regions made after it cost 12 ns of setup.
+* The bench's 40 ns bound on `spi_miso` after a falling `spi_sclk` is
+  checked on the RTL only; timing from the pin has not been shown (design
+  review row 28).
 * The kit's extra DRC rule sets are not run: two of them ran flat for over
   two hours without finishing.
-* Three mutants of 30 survive; `tb/README.rst` gives the reasoning why each
-  changes no port in functional use.
+* Two mutants of 30 survive the design's own bench and one more survives a
+  release, which counts only that bench; `tb/README.rst` gives the reasoning
+  for each.
