@@ -135,6 +135,7 @@ about 45 minutes more (run R5).
   review row 28).
 * The kit's extra DRC rule sets are not run: two of them ran flat for over
   two hours without finishing.
-* Two mutants of 30 survive the design's own bench and one more survives a
-  release, which counts only that bench; `tb/README.rst` gives the reasoning
-  for each.
+* Three mutants of 30 survive the design's own bench, which is what a
+  release counts. The scan-enable run of the extra bench catches one of
+  them, so two survive every bench; `tb/README.rst` gives the reasoning for
+  each.
