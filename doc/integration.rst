@@ -148,9 +148,9 @@ The pad ring is closed by corner cells and fillers, so each supply's four pads
 share one rail round the die. The core supply pads join the TopMetal1 and
 TopMetal2 core ring. The timing corners are 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at
--40 C (fast). The sign-off power estimate is FIGURE(core_power) with a static
-IR drop of FIGURE(ir_drop_vdd) on ``VDD`` and FIGURE(ir_drop_vss) on ``VSS``,
-against 3% on each.
+-40 C (fast). The last sign-off power estimate is 56.9 mW with a static IR drop of 0.52%
+on ``VDD`` and 0.46% on ``VSS``, against 3% on each (run R6, before the
+changes after RTL freeze).
 
 Board timing
 ------------
@@ -187,13 +187,15 @@ digitizer launches a sample on a rising edge of its forwarded clock, and the
 chip captures it at the next rising edge. The board therefore has to deliver
 every data and marker bit settled by 6.5 ns after the launching edge, and
 keep it until the next edge arrives, measured at the pins. The margin left
-inside the chip is the capture window of the lane report:
+inside the chip is the capture window of the lane report. These figures are
+from the clock tree stage of run C, before routing, and the routed report
+replaces them:
 
 ======  =============================  =============================
 corner  setup slack, worst lane (ns)   hold slack, worst lane (ns)
 ======  =============================  =============================
-slow    FIGURE(lane_setup_slack_slow)  FIGURE(lane_hold_slack_slow)
-fast    FIGURE(lane_setup_slack_fast)  FIGURE(lane_hold_slack_fast)
+slow    0.428                          0.599
+fast    1.871                          0.236
 ======  =============================  =============================
 
 Each output pad is timed into 10 pF, the board's load plus the pin. A larger
@@ -258,9 +260,9 @@ no shift cycle.
 =====  ==============  ===============  ==========================  ===========================
 chain  input           output           flops                       lockup latches
 =====  ==============  ===============  ==========================  ===========================
-0      ``scan_in[0]``  ``scan_out[0]``  FIGURE(scan_chain0_length)  FIGURE(scan_chain0_lockups)
-1      ``scan_in[1]``  ``scan_out[1]``  FIGURE(scan_chain1_length)  FIGURE(scan_chain1_lockups)
-2      ``scan_in[2]``  ``scan_out[2]``  FIGURE(scan_chain2_length)  FIGURE(scan_chain2_lockups)
+0      ``scan_in[0]``  ``scan_out[0]``  3,324                       2                          
+1      ``scan_in[1]``  ``scan_out[1]``  3,325                       1                          
+2      ``scan_in[2]``  ``scan_out[2]``  3,324                       1                          
 =====  ==============  ===============  ==========================  ===========================
 
 The order of every chain is in ``xcorr_chip_scan_chains.txt`` among the
@@ -304,8 +306,8 @@ Hand-off views
 
 ``make views`` writes the views from the final database, and
 ``make check-views`` reads each of them back with the tool that integration
-uses. The views below come from run FIGURE(views_run) at commit
-FIGURE(views_commit).
+uses. The views are build products and are not kept in the repository. The
+last set read back is R6's (run V1 in ``runs/views.rst``).
 
 ========================================  ==============================================
 file in ``build/xcorr_chip/``             content
@@ -344,23 +346,33 @@ the views:
 Open items
 ----------
 
-This list is to be updated from the final run. It gives what the sign-off
-found open and what it did not check.
+No sign-off has run on the current design. The last one, R6, judged the
+design before the changes after RTL freeze, and its misses are the ones the
+changes since address. Run C's record in ``runs/closure.rst`` gives the
+current figures stage by stage.
 
 =====================================  ==========================================
 item                                   state
 =====================================  ==========================================
-sign-off verdict                       FIGURE(signoff_verdict)
-setup, functional, slow corner         FIGURE(open_setup)
-hold, both modes                       FIGURE(open_hold)
-removal from ``rst_n`` in shift mode   FIGURE(open_shift_removal)
-slew and capacitance limits            FIGURE(open_electrical)
-clock pin slew                         FIGURE(open_clock_slew)
-antenna                                FIGURE(open_antenna)
-metal density                          FIGURE(open_density)
-``core_clk`` skew                      FIGURE(open_core_clk_skew)
-lane data-bit spread                   FIGURE(open_lane_spread)
-``spi_miso`` load                      FIGURE(open_spi_miso_load)
+sign-off verdict                       SIGNOFF FAIL in R6; not run since
+setup, functional, slow corner         -1.808 ns in R6; -0.747 ns on run C's
+                                       global routes (frame control's step
+                                       counter)
+hold, both modes                       -0.290 ns in R6; repaired on the final
+                                       routes in the functional session since
+removal from ``rst_n`` in shift mode   -0.680 ns in R6; delay cells on the reset
+                                       bypass since, not measured routed
+slew and capacitance limits            missed in R6; repaired in the ECO on
+                                       extracted routes since
+clock pin slew                         198 ps at typical in R6 (limit 150)
+antenna                                one net at 202.6 in R6
+metal density                          clean with the current fill (run F2)
+``core_clk`` skew                      0.924 ns in R6; 0.294 ns at run C's
+                                       clock tree stage
+lane data-bit spread                   0.32 to 0.43 ns on the gate's arcs at
+                                       run C's clock tree stage (target 0.6)
+``spi_miso`` load                      plain 16 mA pad since, whose tables
+                                       reach 15 pF
 =====================================  ==========================================
 
 These were not checked:
