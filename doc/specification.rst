@@ -497,18 +497,22 @@ time and 0.05 ns. Both must be positive at both corners, although pad delay roug
 doubles from fast to slow, so the offset is held small by matched delays, and
 every bit of a lane must have nearly the same offset: the window that the lane
 keeps is 3.15 ns less the setup and hold times and the spread of the offsets
-over its nine bits. The routed figures of run FIGURE(final_run) are:
+over its nine bits. The last routed and extracted figures are those of run
+R6, which predates the changes after RTL freeze, the equal capture delays and
+the spread measured on the gate's arcs. Run C's clock tree stage gives the
+newer figures beside them:
 
 ==================================  ===============================  ===============================
 figure                              slow                             fast
 ==================================  ===============================  ===============================
-``core_clk`` skew, insertion        FIGURE(core_clk_skew_slow),      FIGURE(core_clk_skew_fast),
-                                    FIGURE(core_clk_insertion_slow)  FIGURE(core_clk_insertion_fast)
-lane clock skew, insertion          FIGURE(lane_clk_skew_slow),      FIGURE(lane_clk_skew_fast),
-(worst lane)                        FIGURE(lane_clk_insertion_slow)  FIGURE(lane_clk_insertion_fast)
-lane setup slack (worst lane)       FIGURE(lane_setup_slack_slow)    FIGURE(lane_setup_slack_fast)
-lane hold slack (worst lane)        FIGURE(lane_hold_slack_slow)     FIGURE(lane_hold_slack_fast)
-lane data-bit spread (worst lane)   FIGURE(lane_spread_slow)         FIGURE(lane_spread_fast)
+``core_clk`` skew, insertion        0.924, 3.281 (R6);               0.465, 1.507 (R6)
+                                    0.294, 3.466 (C, tree)
+lane clock skew, insertion          0.119, 0.970 (R6);               0.047, 0.408 (R6)
+(worst lane)                        0.124, 1.088 (C, tree)
+lane setup slack (worst lane)       0.459 (R6); 0.428 (C, tree)      1.873 (R6); 1.871 (C, tree)
+lane hold slack (worst lane)        0.194 (R6); 0.599 (C, tree)      0.055 (R6); 0.236 (C, tree)
+lane data-bit spread (worst lane),  0.873 (R6); 0.430 (C, tree)      0.552 (R6); 0.343 (C, tree)
+on the gate's arcs
 ==================================  ===============================  ===============================
 
 Resets
@@ -747,7 +751,7 @@ bank, about 188 um apart.
 .. figure:: ../runs/signoff/layout.png
    :width: 60%
 
-   Layout of run FIGURE(layout_run), north up: corner banks in the four
+   Layout of run R6, north up: corner banks in the four
    corners, delay lines in the west and east columns, P03 and P12 in the
    centre.
 
@@ -764,9 +768,8 @@ stripes above it. Each SRAM gets 2 um Metal5 straps at a 10 um pitch across its
 Metal4 supply pins, joined to the TopMetal1 stripes. TopMetal2 lines wider
 than 5 um that run beside another for over 50 um stand 5 um apart (rule
 TM2.bR), which the ring keeps. The sign-off's power
-estimate is FIGURE(core_power), and its static analysis gives a worst drop of
-FIGURE(ir_drop_vdd) on ``VDD`` and FIGURE(ir_drop_vss) on ``VSS`` (run
-FIGURE(final_run)).
+estimate is 56.9 mW, and its static analysis gives a worst drop of 0.52% on
+``VDD`` and 0.46% on ``VSS`` (run R6).
 
 
 RTL freeze
