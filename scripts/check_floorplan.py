@@ -292,10 +292,13 @@ def check_layers(checker, data, settings):
     layers = data["layers"]
     allowed = layers[layers.index("Metal1"):layers.index("TopMetal2") + 1] if "Metal1" in layers and "TopMetal2" in layers else []
     checker.check(bool(allowed), "technology has Metal1 to TopMetal2", ", ".join(layers))
-    for setting in (settings.min_layer, settings.max_layer):
+    for setting in (settings.min_layer, settings.max_layer, settings.route_top_layer):
         checker.check(setting in allowed, f"routing layer {setting} within Metal1 to TopMetal2")
-    if settings.min_layer in layers and settings.max_layer in layers:
-        checker.check(layers.index(settings.min_layer) <= layers.index(settings.max_layer), "routing layers in order")
+    order = [settings.min_layer, settings.max_layer, settings.route_top_layer]
+    if all(setting in layers for setting in order):
+        indices = [layers.index(setting) for setting in order]
+        checker.check(indices == sorted(indices), "routing layers in order")
+    checker.check(settings.route_top_layer != "TopMetal2", "TopMetal2 kept for supplies")
 
 
 def check_scan(checker, data, settings):
@@ -378,9 +381,10 @@ def main():
     parser.add_argument("--spacing", type=float, default=40.0)
     parser.add_argument("--min-layer", default=os.environ.get("MIN_ROUTING_LAYER", ""))
     parser.add_argument("--max-layer", default=os.environ.get("MAX_ROUTING_LAYER", ""))
+    parser.add_argument("--route-top-layer", default=os.environ.get("ROUTE_TOP_LAYER", ""))
     parser.add_argument("--scan", action="store_true", help="require three stitched chains")
     settings = parser.parse_args()
-    if not settings.min_layer or not settings.max_layer:
+    if not settings.min_layer or not settings.max_layer or not settings.route_top_layer:
         sys.exit("check_floorplan: routing layers not given")
     if settings.halo < 20:
         sys.exit(f"check_floorplan: flow halo {settings.halo} um is below the plan's 20 um")

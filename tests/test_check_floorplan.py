@@ -130,7 +130,7 @@ def good_floorplan():
 
 
 SETTINGS = types.SimpleNamespace(utilization=0.52, utilization_tolerance=0.03, halo=20.0, spacing=40.0,
-                                 min_layer="Metal2", max_layer="Metal5", scan=True)
+                                 min_layer="Metal2", max_layer="Metal5", route_top_layer="TopMetal1", scan=True)
 GOOD = good_floorplan()
 
 
@@ -254,6 +254,8 @@ CASES = [
     (lockup_off_chain, {}, "every lockup latch lies on a chain"),
     (None, {"max_layer": "TopMetal3"}, "routing layer TopMetal3 within Metal1 to TopMetal2"),
     (None, {"min_layer": "Metal5", "max_layer": "Metal2"}, "routing layers in order"),
+    (None, {"route_top_layer": "Metal4"}, "routing layers in order"),
+    (None, {"route_top_layer": "TopMetal2"}, "TopMetal2 kept for supplies"),
     (None, {"utilization": 0.60}, "utilization within"),
 ]
 
