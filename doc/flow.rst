@@ -32,10 +32,11 @@ their reset value are removed. Each flop is named after the register bit that
 it drives, with the suffix ``_reg`` (``u_core.u_spi.state[0]_reg``), so that
 the sign-off tool's comparison of the final netlist with the RTL finds a
 partner for every register. The normalizer's carry
-chains are mapped to Han-Carlson prefix trees, since its 40-bit negation
-rippled through 9.4 ns at the slow corner (run A1), and every other unit
-keeps the stock carry map, because prefix trees everywhere overflowed global
-routing (run A2). Logic is mapped by
+chains are mapped to Han-Carlson prefix trees, since with the stock
+Brent-Kung map its 40-bit negation came out of mapping as a chain of 36 NOR
+and inverter stages, 9.4 ns at the slow corner (run A1). Every other unit
+keeps the stock map, because prefix trees everywhere added congestion in
+the arithmetic units (run A2). Logic is mapped by
 ABC with the script in ``flow/abc.script``, which maps for delay with area
 recovery and then buffers and sizes the netlist. ABC's default script maps
 this design into chains of the weakest cells. Pads, SRAMs, clock gates and the

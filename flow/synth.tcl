@@ -47,9 +47,10 @@ memory_map
 opt -full -keepdc
 
 # Map the normalizer's carry chains to a parallel prefix
-# The stock carry map ripples, and ABC keeps the chain: the normalizer's
-# 40-bit negation took 9.4 ns at the slow corner after placement (run A1).
-# The Han-Carlson tree has log2(n) + 1 levels at half Kogge-Stone's area.
+# With the stock Brent-Kung carry map, the mapped normalizer ran its 40-bit
+# negation through 36 NOR and inverter stages, 9.4 ns at the slow corner
+# after placement (run A1). Mapped to a Han-Carlson tree, whose log2(n) + 1
+# levels cost half Kogge-Stone's area, it kept a short path.
 # Mapped everywhere, the trees' wires overflowed global routing in the delay
 # model, interpolators and pairs (run A2), so the other units keep the
 # ripple map.

@@ -104,8 +104,9 @@ synthesis had mapped as a ripple of ``sg13g2_nor2_2`` and inverters from
     9.431  u_core.u_back.u_normalizer.magnitude[37]_reg/D
            slack -1.551 (VIOLATED)
 
-Yosys's stock carry map ripples, and ABC keeps the chain. Synthesis now maps
-every carry chain to a Han-Carlson tree (``+/choices/han-carlson.v``). The
+Yosys's stock carry map is a Brent-Kung tree, and the mapped netlist still
+ran the negation through one NOR and inverter stage per bit. Synthesis then
+mapped every carry chain to a Han-Carlson tree (``+/choices/han-carlson.v``). The
 outline check then read 52.75% against 52.79% with the ripple map, so the
 prefix tree costs no area once ABC has mapped it. A1 was stopped at the clock
 tree stage.
@@ -230,6 +231,23 @@ frame control's step counter::
     final |  ... |   -0.747 |       -2.2 |       -5.6 |     18 | u_core.u_back.u_frame_ctrl.step_n...
 
 The step counter's 48-bit increment keeps the stock carry map, and sizing
-and buffering cannot shorten its carry chain. Mapping frame control's carry
-chains to the prefix tree as well is the next change for setup; it was not
-made here because it reruns the whole flow.
+and buffering did not shorten its path enough.
+
+X5, the prefix map for frame control too
+----------------------------------------
+
+X5 maps frame control's carry chains to the Han-Carlson tree as well (a
+second ``a:src=*frame_ctrl.sv*`` selection in ``flow/synth.tcl``), on a
+scratch branch, through placement:
+
+==========================  ==============  ===========  ======================
+run                         ``core_clk``    TNS          worst ``core_clk`` path
+==========================  ==============  ===========  ======================
+C after placement           -0.773          -4.489       ``step_next[47]``
+X5 after placement          -0.501          -2.366       ``u_interp0.product_zero[15]``
+==========================  ==============  ===========  ======================
+
+The step counter leaves the worst paths, and the interpolator's product takes
+its place. The change is not in the flow, because global routing has not
+been tried on it and frame control already carries more congestion than in
+R5.
