@@ -113,9 +113,10 @@ about 45 minutes more (run R5).
   checkout) builds it; its figures are recorded in `runs/closure.rst` as the
   stages finish, and the figures in the table above are R6's.
 * Setup: after repair on global routes C leaves -0.747 ns on frame control's
-  48-bit step counter (18 endpoints), whose carry chain keeps the stock map.
-  Mapping frame control's carry chains to the prefix tree, as the
-  normalizer's are, is the next change; it reruns the whole flow.
+  48-bit step counter (18 endpoints). Mapping frame control's carry chains to
+  the prefix tree as well (run X5, placement only) moves the worst path to
+  the interpolator's product at -0.501 ns after placement; it has not been
+  routed and is not in the flow.
 * Global routing needs TopMetal1 for vertical crossings over the SRAMs since
   the bank request registers came in, and leaves 4 tiles of overflow on
   Metal5 to the detailed router (run C). The clock nets lost their spacing
