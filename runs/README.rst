@@ -53,12 +53,12 @@ A2      A1 with prefix carry trees everywhere       place          -0.788    -1.
 A2      A2's clock tree                             clock tree     -1.891    -16.319    -0.008     —         —      —
 A2      A2's global route, stopped after 351        global route   —         —          —          —         —      —
         extra iterations without convergence
-X5      C with frame control on the prefix map      place          -0.788    -2.366     -0.622     —         —      —
-C       ``make signoff`` from a clean checkout      place          -0.788    -4.489     -0.622     —         —      —
-C       C's clock tree                              clock tree     -1.784    -4.414     -0.003     —         —      —
+X5      C with frame control on the prefix map      place          -0.501    -2.366     -0.622     —         —      —
+C       ``make signoff`` from a clean checkout      place          -0.773    -4.489     -0.622     —         —      —
+C       C's clock tree                              clock tree     -0.542    -4.414     -0.003     —         —      —
 C       C's global route, Metal2 to Metal5,         global route   —         —          —          —         —      —
         stopped after 221 extra iterations
-C       global route with TopMetal1 open            global route   -3.698    —          -0.661     4         —      —
+C       global route with TopMetal1 open            global route   —         —          -0.661     4         —      —
 C       repair on global routes (own estimate)      global route   -0.747    -5.6       +0.001     4         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
