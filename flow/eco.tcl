@@ -330,7 +330,7 @@ remove_fillers
 legalize_changes $before [lock_placed]
 
 # Route the changed nets
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 unroute_changed $before $guides
 route_changes $build first
 
@@ -348,7 +348,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 remove_fillers
 legalize_changes $before [lock_placed]
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 unroute_changed $before $guides
 route_changes $build hold
 

@@ -86,7 +86,9 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# Route the changed nets without the search for the last overflow, which on
+# C's global routes ran for over 30 minutes without ending.
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 puts "route: repair took [expr {[clock seconds] - $start}] s"
 report_corner_slack route "after repair"
