@@ -251,3 +251,10 @@ The step counter leaves the worst paths, and the interpolator's product takes
 its place. The change is not in the flow, because global routing has not
 been tried on it and frame control already carries more congestion than in
 R5.
+
+After repair, C's incremental global route of the changed nets ran for over
+30 minutes without ending, searching for the last overflow over the SRAMs,
+and the route stage was started a third time with ``-allow_congestion`` on
+the incremental routes (commit ``0dbde4c``). Synthesis ran again there
+because a comment in ``flow/synth.tcl`` had changed; its netlist came out
+byte for byte the same, so no later stage reran before routing.
