@@ -107,6 +107,16 @@ about 45 minutes more (run R5).
 | [doc/signoff.rst](doc/signoff.rst) | `make signoff` and the project's own checks |
 | [tb/README.rst](tb/README.rst) | the testbench runs and the surviving mutants |
 
+## Release 1.0
+
+Release 1.0 is not cut and is not signed off. A release needs a complete
+`make signoff` from a clean checkout at the release commit, and then
+`signoff run signoff/xcorr_chip.toml --release` on that build, and no such
+run of the current design has finished: run C's route stage was still
+running (see `runs/closure.rst`), and the last complete sign-off, R6, judged
+the design before the changes after RTL freeze. The open items below are
+the reasons.
+
 ## Open items
 
 * No sign-off has run on the current flow. Run C (`make signoff` from a clean
