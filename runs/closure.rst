@@ -248,7 +248,9 @@ X5 after placement          -0.501          -2.366       ``u_interp0.product_zer
 ==========================  ==============  ===========  ======================
 
 The step counter leaves the worst paths, and the interpolator's product takes
-its place. The change is not in the flow, because global routing has not
+its place. X5's clock tree stage read -1.780 ns at slow over every group
+(the lane 0 lockup latch path again), TNS -6.972 ns against C's -4.414, with
+0.297 ns of ``core_clk`` spread and 3.257 ns of insertion. The change is not in the flow, because global routing has not
 been tried on it and frame control already carries more congestion than in
 R5.
 
