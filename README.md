@@ -90,7 +90,9 @@ repository.
 | `make check-outline` | the frozen outline's utilization on the floorplan |
 | `make picture` | a picture of the final GDS |
 
-`build/` holds every result and can be a link to a cache folder. Each stage
+`make ci` on 4 threads from a clean clone with an empty `HOME` took 749 s at
+commit `529d4ad`, against an aim of 20 minutes. `build/` holds every result
+and can be a link to a cache folder. Each stage
 reruns only when the content of its inputs changes. From a clean checkout on
 8 threads, `make signoff` took 1 h 40 min up to the sign-off run, which takes
 about 45 minutes more (run R5).
