@@ -60,6 +60,8 @@ C       C's global route, Metal2 to Metal5,         global route   —         �
         stopped after 221 extra iterations
 C       global route with TopMetal1 open            global route   —         —          -0.661     4         —      —
 C       repair on global routes (own estimate)      global route   -0.747    -5.6       +0.001     4         —      —
+C       after repair, every path group; stopped     global route   —         —          -0.254     4         —      —
+        in detailed routing on DRT-0352
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.

@@ -260,3 +260,32 @@ and the route stage was started a third time with ``-allow_congestion`` on
 the incremental routes (commit ``0dbde4c``). Synthesis ran again there
 because a comment in ``flow/synth.tcl`` had changed; its netlist came out
 byte for byte the same, so no later stage reran before routing.
+
+The third start got through repair and antenna repair, and then stopped at
+the first detailed routing pass:
+
+    route: repair took 1477 s
+    route: after repair at slow: worst setup slack -1.402 ns, worst hold slack -0.254 ns
+    route: after repair at fast: worst setup slack 1.834 ns, worst hold slack -0.143 ns
+    [INFO GRT-0012] Found 508 antenna violations.
+    route: antenna repair took 242 s
+    [ERROR DRT-0352] Input route guides are congested.
+
+The global router marks each guide that crosses an overflowing tile as
+congested unless it ran with ``-allow_congestion``, and the detailed router
+refuses such guides. The first global route and the incremental routes after
+repair allowed congestion, but the antenna repair's own incremental routing
+does not take that flag, so the 4 tiles of overflow left over the SRAMs still
+marked their guides. Clearing the flag on the guides after antenna repair,
+or removing the last overflow before it, is the next step. C therefore
+produced no routed layout, and no sign-off ran on the current design in this
+work.
+
+======================================  ==========  ==========  ===========
+C point                                 setup slow  hold slow   hold fast
+======================================  ==========  ==========  ===========
+placement (``core_clk``)                -0.773      -0.622      -0.270
+clock tree (``core_clk``)               -0.542      -0.003      +0.021
+global routes, before repair (all)      -3.698      -0.661      -0.646
+after repair on global routes (all)     -1.402      -0.254      -0.143
+======================================  ==========  ==========  ===========
