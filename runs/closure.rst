@@ -271,13 +271,13 @@ the first detailed routing pass:
     route: antenna repair took 242 s
     [ERROR DRT-0352] Input route guides are congested.
 
-The global router marks each guide that crosses an overflowing tile as
-congested unless it ran with ``-allow_congestion``, and the detailed router
-refuses such guides. The first global route and the incremental routes after
-repair allowed congestion, but the antenna repair's own incremental routing
-does not take that flag, so the 4 tiles of overflow left over the SRAMs still
-marked their guides. Clearing the flag on the guides after antenna repair,
-or removing the last overflow before it, is the next step. C therefore
+The global router marks the guides of a congested route, and the detailed
+router refuses them unless global routing ran with ``-allow_congestion``.
+The first global route and the incremental route after repair did, so the
+likely cause, not confirmed, is the antenna repair's own incremental routing,
+which takes no such flag, while 4 tiles of overflow were left over the SRAMs.
+Clearing the congested mark on the guides after antenna repair, or removing
+the last overflow before it, is the next step. C therefore
 produced no routed layout, and no sign-off ran on the current design in this
 work.
 
