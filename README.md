@@ -22,10 +22,11 @@ and metal density fail. Since then the RTL has three changes after freeze
 reads wire RC fitted to extraction, routes clock nets first and opens
 TopMetal1, the ECO reroutes only the nets it changes and repairs hold on its
 final routes, and the lane spread is judged on the arcs the rise-only gate
-takes. Run C (`make signoff` from a clean checkout) takes all of it through
-the flow; the table below gives R6's sign-off figures until C's land in
-`runs/signoff/`. Every miss is a row in `signoff/pending`; see
-[Open items](#open-items).
+takes. Run C (`make signoff` from a clean checkout) took all of it through
+placement, the clock tree and repair on global routes, and stopped in
+detailed routing (DRT-0352, guides left congested over the SRAMs; see
+`runs/closure.rst`), so the table below still gives R6's sign-off figures.
+Every miss of R6 is a row in `signoff/pending`; see [Open items](#open-items).
 
 ## Targets against results
 
@@ -114,16 +115,19 @@ about 45 minutes more (run R5).
 Release 1.0 is not cut and is not signed off. A release needs a complete
 `make signoff` from a clean checkout at the release commit, and then
 `signoff run signoff/xcorr_chip.toml --release` on that build, and no such
-run of the current design has finished: run C's route stage was still
-running (see `runs/closure.rst`), and the last complete sign-off, R6, judged
-the design before the changes after RTL freeze. The open items below are
+run of the current design has finished: run C stopped in detailed routing
+(see `runs/closure.rst`), and the last complete sign-off, R6, judged the
+design before the changes after RTL freeze. The open items below are
 the reasons.
 
 ## Open items
 
-* No sign-off has run on the current flow. Run C (`make signoff` from a clean
-  checkout) builds it; its figures are recorded in `runs/closure.rst` as the
-  stages finish, and the figures in the table above are R6's.
+* No sign-off has run on the current design. Run C (`make signoff` from a
+  clean checkout) stopped in detailed routing: the router refused guides
+  still marked congested (DRT-0352) where 4 tiles of global-route overflow
+  were left over the SRAMs, most likely by the antenna repair's incremental
+  routing. C's figures up to repair on global routes are in
+  `runs/closure.rst`; the table above gives R6's.
 * Setup: after repair on global routes C leaves -0.747 ns on frame control's
   48-bit step counter (18 endpoints). Mapping frame control's carry chains to
   the prefix tree as well (run X5, placement only) moves the worst path to
