@@ -220,6 +220,7 @@ proc route_changes {build label} {
   global_connect
   check_placement
   set start [clock seconds]
+  clear_congested_guides
   if {[catch {detailed_route -output_drc $build/eco_drc.rpt -verbose 1} message]} {
     puts "eco: detailed routing of the changed nets stopped: $message"
     set unrouted 0

@@ -129,6 +129,7 @@ foreach net [$block getNets] {
     $iterm disconnect
   }
 }
+clear_congested_guides
 detailed_route -output_drc $build/route_clock_drc.rpt -verbose 1
 foreach {iterm net} $detached {
   $iterm connect $net

@@ -125,3 +125,27 @@ proc report_corner_slack {stage label} {
   report_tns -max -digits 3
   report_tns -min -digits 3
 }
+
+# Clear the congested mark on global-route guides
+# The detailed router refuses guides that the global router marked congested
+# (DRT-0352). Routes that allow congestion leave no mark, but other
+# incremental routing, such as antenna repair's, can. The guides are made
+# again without the mark, so that the detailed router takes the last
+# overflow as it takes any other.
+proc clear_congested_guides {} {
+  set marked {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+  }
+  foreach guide $marked {
+    set copy [odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+  }
+  puts "clear_congested_guides: [llength $marked] congested guides made again"
+}
