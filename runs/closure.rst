@@ -289,3 +289,15 @@ clock tree (``core_clk``)               -0.542      -0.003      +0.021
 global routes, before repair (all)      -3.698      -0.661      -0.646
 after repair on global routes (all)     -1.402      -0.254      -0.143
 ======================================  ==========  ==========  ===========
+
+X6, the route stage again with the guide fix
+--------------------------------------------
+
+Commit ``392d8c5`` remakes every guide that carries the congested mark
+without it, before each detailed routing pass of the route and ECO stages
+(``clear_congested_guides`` in ``flow/views.tcl``). It was tried on C's
+global-route database with one marked copy of a guide, which it cleared. X6
+then ran the route stage alone from C's clock tree database. Global routing
+and the electrical repair repeated C's figures (596 s, -3.698 and -0.661 ns
+before repair), and the run was still in hold repair when this work
+stopped, so whether detailed routing now starts has not been seen.
