@@ -8,10 +8,10 @@ channel by a host-loaded geometric-delay model with a 16-phase interpolator,
 and correlates the six telescope pairs over six lags at 117.5 MHz. Lag sums
 build up in one SRAM bank per pair, are normalized by the product of the
 pair's channel means at each frame end, and are read over SPI. The chip is
-hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 46,000
-cells before scan.
+hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 54,500
+cells in its scan netlist (outline check of the current RTL).
 
-![Routed layout](runs/signoff/layout.png)
+![Routed layout of run R6](runs/signoff/layout.png)
 
 **Status: not signed off.** The last complete sign-off is R6 (R5's layout
 at commit `ae2d674` with its nets renamed): 24 checks pass, and routed setup
