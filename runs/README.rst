@@ -62,8 +62,8 @@ C       global route with TopMetal1 open            global route   —         �
 C       repair on global routes (own estimate)      global route   -0.747    -5.6       +0.001     4         —      —
 C       after repair, every path group; stopped     global route   —         —          -0.254     4         —      —
         in detailed routing on DRT-0352
-X6      C's route stage with the guide fix          global route   —         —          -0.661     4         —      —
-        (stopped in repair, unfinished)
+X6      C's route stage with the guide fix          global route   —         —          -0.254     4         —      —
+        (past DRT-0352, unfinished)
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.

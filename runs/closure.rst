@@ -299,5 +299,12 @@ without it, before each detailed routing pass of the route and ECO stages
 global-route database with one marked copy of a guide, which it cleared. X6
 then ran the route stage alone from C's clock tree database. Global routing
 and the electrical repair repeated C's figures (596 s, -3.698 and -0.661 ns
-before repair), and the run was still in hold repair when this work
-stopped, so whether detailed routing now starts has not been seen.
+before repair), repair ended at the same -1.402 ns and -0.254 ns, and after
+antenna repair the fix remade 44,906 marked guides. The clock nets' detailed
+routing then started where C had stopped::
+
+    clear_congested_guides: 44906 congested guides made again
+        Completing 50% with 925 violations.
+
+X6 was still in that pass when this work stopped, so the routed layout and
+its figures are not known.
