@@ -430,6 +430,24 @@ foreach label {second} {
   route_round $before $guides $label
 }
 
+# Buffer wires over 600 um before the antenna repair
+# In runs G, X20 and H the first antenna round did not finish routing (84,
+# about 120 and 97 violations after many passes). All of the last 179
+# violations of X21 lay in the channel between the two central banks, on
+# wires over 1 mm on one layer (the normalizer's write data to the banks'
+# request registers, frame control's status copies): the antenna repair takes
+# the wires off the nets that it gives diodes, and the filled channel could
+# not take them back (47 shorts to VSS straps). With every wire over 600 um
+# buffered first (X22, from X20's database before the round: 5,272 nets
+# rerouted to no violation, setup +0.305 -> +0.120 ns at slow, hold -0.004
+# -> -0.033 ns at fast, which the hold mending below takes up), the first
+# antenna round routed to 0 violations in 1,090 s.
+set before [cell_states]
+set guides [net_guides]
+global_route -start_incremental
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+route_round $before $guides wirelength
+
 # Repair antennas until none is left
 # The ratio margin leaves room for the last nets, which stayed just over the
 # limit (202.6 against 200) with a margin of 10.
@@ -445,12 +463,14 @@ proc repair_antenna_rounds {label} {
     remove_fillers
     set before [cell_states]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    # The nets on the new diodes and on cells that legalization moves are
-    # unrouted and routed again along new global routes. Left routed, with
-    # the router to patch each diode in, the first round of runs G and X20
-    # (443 and 436 diodes, some legalized 164 um from their pins) went from
-    # about 5,000 violations to 84 and 366 in 12 and 7 passes, shorts and
-    # spacing on Metal4 and TopMetal1, where F's had reached 0 in 6.
+    # The repair has already taken the wires off the nets that it gives
+    # diodes (X21: 217 nets, none left routed for unroute_changed). The nets
+    # on cells that legalization moves are unrouted as well, and all are
+    # routed again along new global routes. Before the global routes were
+    # updated here, the first round of runs G and X20 (443 and 436 diodes,
+    # some legalized 164 um from their pins) went from about 5,000
+    # violations to 84 and 366 in 12 and 7 passes, shorts and spacing on
+    # Metal4 and TopMetal1, where F's had reached 0 in 6.
     set guides [net_guides]
     global_route -start_incremental
     legalize_changes $before [lock_placed]
