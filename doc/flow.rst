@@ -219,13 +219,18 @@ routes changed, lose their wires and are routed again, so clock nets keep
 their routes unless a cell on them changed, and the new routes are
 extracted. A second round repairs on them, where the first left setup, hold
 or an electrical limit short; a third stopped the session in X14 (RSZ-0074),
-and a repair that stops is reported and its changes routed. Antenna repair
+and a repair that stops is reported and its changes routed. A further
+round then buffers every wire over 600 um (``repair_design
+-max_wire_length``) and routes its changes. Antenna repair
 then runs until ``check_antennas`` is clean (three rounds at most); the
 repair takes the wires off the nets that it gives diodes, and their global
 routes are updated with the legalized diodes before they are routed in
-detail. On the layouts of runs G, X20 and H this first round's detailed
-routing had not converged (about 120 violations left on Metal4 and
-TopMetal1 after ten passes in X20). The
+detail. Without the long-wire round, this first antenna round's detailed
+routing had not converged on the layouts of runs G, X20 and H (about 120
+violations left on Metal4 and TopMetal1 after ten passes in X20), all of
+them in the channel between the two central banks on bus wires over 1 mm
+(X21); with it, the round routed to 0 violations (X22, from X20's database,
+setup +0.305 to +0.120 ns at slow). The
 routes are extracted once more, and three mending steps run on them before
 one last routing round. First, each ``core_clk`` register clock pin over
 0.17 ns of slew at slow (about 0.14 ns at typical, against sign-off's 150 ps
