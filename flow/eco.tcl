@@ -448,6 +448,25 @@ global_route -start_incremental
 repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
 route_round $before $guides wirelength
 
+# Repair once more on the long-wire round's routes
+# The new buffers add delay to paths that the earlier rounds had met, and
+# how much depends on the global routes: from X20's saved database the
+# long-wire round read +0.120 ns at slow (X22, X23), in run I's own session
+# -0.308 ns (its incremental global routes left 4,780 of the 7,709 changed
+# nets with wires to take off, against 5,272 from the saved database). A
+# further repair round on the extracted routes, as the second round, takes
+# that up before the antenna repair.
+if {![eco_met]} {
+  set before [cell_states]
+  set guides [net_guides]
+  global_route -start_incremental
+  if {[catch {repair_all $before} message]} {
+    puts "eco: third repair stopped: $message"
+  }
+  report_corner_slack eco "third repair"
+  route_round $before $guides third
+}
+
 # Repair antennas until none is left
 # The ratio margin leaves room for the last nets, which stayed just over the
 # limit (202.6 against 200) with a margin of 10.
