@@ -56,7 +56,7 @@ export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION C
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco ci-place check-floorplan check-outline clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco-repair eco ci-place check-floorplan check-outline clean FORCE
 all: eco
 
 synth: $(BUILD)/synth.v
@@ -65,6 +65,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+eco-repair: $(BUILD)/eco_repair.odb
 eco: $(BUILD)/final.odb
 
 $(LOGS):
@@ -96,7 +97,10 @@ $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
 	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER|CLOCK_SPACING)
 
-$(BUILD)/eco.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
+$(BUILD)/eco_repair.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
+	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+
+$(BUILD)/eco.inputs: $(BUILD)/eco_repair.odb FORCE | $(LOGS)
 	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 # Run a stage with its log and time
@@ -128,8 +132,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.inputs
 $(BUILD)/routed.odb: $(BUILD)/route.inputs
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
+# The ECO runs in two sessions: repair rounds, then the long-wire round,
+# antenna repair and mending from the saved database (flow/eco.tcl)
+$(BUILD)/eco_repair.odb: $(BUILD)/eco_repair.inputs
+	$(call run_stage,eco_repair,ECO_PART=repair $(OPENROAD) flow/eco.tcl)
+
 $(BUILD)/final.odb: $(BUILD)/eco.inputs
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,ECO_PART=antenna $(OPENROAD) flow/eco.tcl)
 
 # Run through global placement and check
 ci-place: $(BUILD)/place.inputs

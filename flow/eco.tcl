@@ -23,8 +23,25 @@ proc extract_apart {prefix} {
   }
 }
 
+# Two parts, each a stage of its own
+# ECO_PART=repair runs the repair rounds on routed.odb and saves
+# eco_repair.odb; ECO_PART=antenna reads that database in a new session and
+# runs the long-wire round, the antenna repair and the mending to final.odb.
+# Run in one session (run I), the long-wire round's reroute left 4,780 of the
+# 7,709 changed nets with wires to take off and read -0.308 ns at slow, and
+# the first antenna round stalled (138 violations after ten passes); from the
+# database saved at the same point (X22, X23) it left 5,272 and read
+# +0.120 ns, and the antenna rounds routed to 0. The session's own global
+# routing state is the difference that was seen; its cause was not read.
 set build $::env(BUILD)
-read_db $build/routed.odb
+set part $::env(ECO_PART)
+if {$part eq "repair"} {
+  read_db $build/routed.odb
+} elseif {$part eq "antenna"} {
+  read_db $build/eco_repair.odb
+} else {
+  error "eco: ECO_PART is $part, not repair or antenna"
+}
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -91,11 +108,11 @@ proc report_electrical {label} {
 }
 
 # Time the routed layout
-extract_apart $build/eco_before
-report_corner_slack eco before
-report_electrical before
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $build/eco_electrical_before.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fast >> $build/eco_electrical_before.rpt
+extract_apart $build/eco_${part}_before
+report_corner_slack eco "$part before"
+report_electrical "$part before"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes slow > $build/eco_${part}_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes fast >> $build/eco_${part}_electrical_before.rpt
 
 # Let the resizer use the extracted parasitics
 # Without a parasitics source the resizer builds no buffered net (RSZ-0075)
@@ -393,22 +410,24 @@ proc eco_met {} {
 }
 
 # First round
-set before [cell_states]
-set guides [net_guides]
-global_route -start_incremental
-set start [clock seconds]
-delay_reset_bypass 3
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-puts "eco: electrical repair took [expr {[clock seconds] - $start}] s"
-if {[catch {repair_all $before} message]} {
-  puts "eco: first repair stopped: $message"
+if {$part eq "repair"} {
+  set before [cell_states]
+  set guides [net_guides]
+  global_route -start_incremental
+  set start [clock seconds]
+  delay_reset_bypass 3
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  puts "eco: electrical repair took [expr {[clock seconds] - $start}] s"
+  if {[catch {repair_all $before} message]} {
+    puts "eco: first repair stopped: $message"
+  }
+  puts "eco: repair took [expr {[clock seconds] - $start}] s"
+  report_corner_slack eco "after repair"
+  report_electrical "after repair"
+  route_round $before $guides first
 }
-puts "eco: repair took [expr {[clock seconds] - $start}] s"
-report_corner_slack eco "after repair"
-report_electrical "after repair"
-route_round $before $guides first
 
 # Repair again on the new routes
 # Nets that a round changed were judged on their Steiner trees. A second
@@ -419,7 +438,7 @@ route_round $before $guides first
 # there is one further round only, and a repair that stops is reported and
 # its changes routed.
 foreach label {second} {
-  if {[eco_met]} break
+  if {$part ne "repair" || [eco_met]} break
   set before [cell_states]
   set guides [net_guides]
   global_route -start_incremental
@@ -428,6 +447,13 @@ foreach label {second} {
   }
   report_corner_slack eco "$label repair"
   route_round $before $guides $label
+}
+
+# End of the repair part
+if {$part eq "repair"} {
+  write_db $build/eco_repair.odb
+  puts "eco: repair part took [expr {[clock seconds] - $eco_start}] s"
+  exit
 }
 
 # Buffer wires over 600 um before the antenna repair
@@ -455,8 +481,18 @@ route_round $before $guides wirelength
 # -0.308 ns (its incremental global routes left 4,780 of the 7,709 changed
 # nets with wires to take off, against 5,272 from the saved database). A
 # further repair round on the extracted routes, as the second round, takes
-# that up before the antenna repair.
-if {![eco_met]} {
+# that up before the antenna repair. It runs only when setup is short: hold
+# and the electrical limits are mended after the antenna repair, and from the
+# saved database (X23) the round was not needed (final setup +0.235 ns and
+# hold +0.020 ns by the sign-off).
+proc eco_setup_met {} {
+  foreach corner {slow fast} {
+    set path [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0]
+    if {$path ne "" && [get_property $path slack] < 0} { return 0 }
+  }
+  return 1
+}
+if {![eco_setup_met]} {
   set before [cell_states]
   set guides [net_guides]
   global_route -start_incremental
