@@ -19,6 +19,7 @@ power grid  ``flow/pdn.tcl``        ``pdn.odb``, ``pdn.sdc``
 placement   ``flow/place.tcl``      ``place.odb``, ``place.sdc``, ``place.def``, ``scan_chains.txt``
 clock tree  ``flow/cts.tcl``        ``cts.odb``, ``cts.sdc``
 routing     ``flow/route.tcl``      ``routed.odb``, ``global_route.odb``
+ECO repair  ``flow/eco.tcl``        ``eco_repair.odb``
 ECO         ``flow/eco.tcl``        ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
 ==========  ======================  ================================================================
 
@@ -219,7 +220,12 @@ routes changed, lose their wires and are routed again, so clock nets keep
 their routes unless a cell on them changed, and the new routes are
 extracted. A second round repairs on them, where the first left setup, hold
 or an electrical limit short; a third stopped the session in X14 (RSZ-0074),
-and a repair that stops is reported and its changes routed. A further
+and a repair that stops is reported and its changes routed. This part
+(``ECO_PART=repair``) saves ``eco_repair.odb``, and the rest
+(``ECO_PART=antenna``) reads it in a new session: in one session (run I)
+the long-wire round's reroute read -0.308 ns and the first antenna round
+stalled, where from the saved database (X22, X23) the same round read
++0.120 ns and the antenna rounds routed to 0. A further
 round then buffers every wire over 600 um (``repair_design
 -max_wire_length``) and routes its changes. Antenna repair
 then runs until ``check_antennas`` is clean (three rounds at most); the
@@ -230,7 +236,8 @@ routing had not converged on the layouts of runs G, X20 and H (about 120
 violations left on Metal4 and TopMetal1 after ten passes in X20), all of
 them in the channel between the two central banks on bus wires over 1 mm
 (X21); with it, the round routed to 0 violations (X22, from X20's database,
-setup +0.305 to +0.120 ns at slow). The
+setup +0.305 to +0.120 ns at slow). A setup repair round as the second
+follows the long-wire round only when setup is then short. The
 routes are extracted once more, and three mending steps run on them before
 one last routing round. First, each ``core_clk`` register clock pin over
 0.17 ns of slew at slow (about 0.14 ns at typical, against sign-off's 150 ps
@@ -281,7 +288,8 @@ target                      result
 ``make place``              placed design, through detailed placement
 ``make cts``                clock trees, with setup and hold repair
 ``make route``              routed, filled design (``routed.odb``)
-``make eco``                timing ECO on the routed design (``final.odb``)
+``make eco-repair``         the ECO's repair rounds (``eco_repair.odb``)
+``make eco``                the rest of the timing ECO (``final.odb``)
 ``make check-outline``      ``scripts/utilization.py`` on the floorplan's scan
                             netlist, 52% within one point
 ``make ci-place``           global placement, scan stitching, the CI checks

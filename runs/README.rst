@@ -135,10 +135,19 @@ X21     X20's ECO with the database saved before    routed         +0.305    —
 X22     X21's saved database, long wires buffered   routed         +0.120    —          -0.033     —         0      —
         (600 um) and routed: 215 to 209 antenna
         nets; first antenna round routed to 0
+X23     X21's saved database, rest of the ECO       sign-off       +0.235    —          +0.020     —         0      57.50%
+        from the long-wire round (antenna to 0 in
+        three rounds); sign-off fails only on
+        three stale pending rows
+I       ``make signoff`` at ``f24229a``: long-wire  routed         -0.308    —          -0.045     —         2      —
+        round in the ECO's session (stopped in the
+        first antenna round at 138 violations)
+J       ``477b63e`` from I's route stage (stopped   routed         +0.305    —          -0.004     —         0      —
+        at the ECO's second round)
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X19, A1, A2, C, D1, D2 and F are recorded in ``closure.rst`` and E9 in
+X1 to X23, A1, A2, C, D1, D2, F, G, H, I and J are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
@@ -188,6 +197,8 @@ Records
   (route stage D2), its own checks, the ``--release`` run on the same build,
   and its clock and lane report; ``signoff/layout.png`` is D2's final GDS
   (``make picture``).
+* ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
+  lines, figures and own checks, and its clock and lane report.
 * ``signoff.csv``: the figures that D2's sign-off run recorded.
 * ``views.rst``: V1, the hand-off views written and read back from R6's
   layout, with the read-back failing on bad views, and F1, the floorplan
