@@ -13,34 +13,31 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run F](runs/signoff/layout.png)
 
-**Status: not signed off.** The last run that reached the sign-off is run F
-(`make signoff` from a clean clone on 8 threads; every stage's inputs are
-those of commit `6bd93b5`): SIGNOFF OPEN, 26 checks pass (DRC, LVS, antenna,
-grid and IR drop among them; in the slack check, hold and removal pass in
-both modes at every corner), and three stay open under rows of
-`signoff/pending`: routed setup (-0.650 ns at slow on 16 of 20,588
-endpoints, through frame control's step counter), slew and capacitance
-limits (16 and 17 pins at slow) and clock pin slew at typical (206.1 ps on
-16 pins). `signoff run --release` on the same build: SIGNOFF FAIL on the
-same three. Of the own checks, views, TM2.bR spacing, scan shift and both
-four-state checks pass; the clock report misses `core_clk` skew (0.800 ns)
-and insertion (3.615 ns) at slow, and routed utilization is 56.98% against
-52% +/- 3.
+**Status: not signed off.** The last run that reached the sign-off from a
+clean checkout is run F (`make signoff` on 8 threads; every stage's inputs
+are those of commit `6bd93b5`): SIGNOFF OPEN, 26 checks pass, and routed
+setup (-0.650 ns at slow), slew and capacitance limits and clock pin slew
+at typical stay open under pending rows; the clock report misses `core_clk`
+skew (0.800 ns) and insertion (3.615 ns) at slow, and routed utilization is
+56.98% against 52% +/- 3.
 
 Since F the flow maps frame control's and the delay model's carry chains to
 a prefix tree, repairs setup on global routes without buffering, and its ECO
-repairs setup with a 0.3 ns margin and ends with rounds that mend clock pin
-slew, slew and capacitance limits and hold on the extracted routes
-(`runs/closure.rst`, runs X19, M1, M2, G, X20). With them the routed layout
-read -0.229 ns at slow before the ECO (F's flow: -0.830 ns), and the ECO's
-second round +0.305 ns at slow on its extracted routes, with hold at fast
--0.004 ns left to the mending rounds (runs X20 and H). Run H, `make signoff`
-from a clean clone of commit `bf98991` on 8 threads, was in the ECO's first
-antenna round when these records were written: its detailed routing of the
-changed nets went from about 5,000 violations to 140 in eight passes of up
-to 4 minutes each, shorts and spacing on Metal4 and TopMetal1, and had not
-converged (G and X20 stalled there the same way). H's sign-off is not part
-of these records. See [Open items](#open-items).
+repairs setup with a 0.3 ns margin, buffers every wire over 600 um before
+the antenna repair, and ends with rounds that mend clock pin slew, slew and
+capacitance limits and hold on the extracted routes; it runs as two stages,
+the second from the database that the first saves (`runs/closure.rst`, runs
+X19 to X23, G, H, I). Run X23, the ECO's second part on the database saved
+after the repair rounds of X20 (not a clean run), reached the sign-off:
+every check passed apart from three pending rows under which nothing failed
+any more (setup +0.235 ns at slow, hold +0.020 ns at fast, clock pin slew
+104.7 ps at typical, DRC 0, LVS 26 of 26, antenna 0;
+`runs/signoff/x23_report.txt`); the own clock report still misses `core_clk`
+skew (0.713 ns at slow, insertion 3.435 ns met), and utilization is 57.50%.
+Those rows are removed from `signoff/pending`. Run K, `make signoff` on 8
+threads at commit `4e85b92` with its stages before the ECO taken from run
+I's clean build, was in the ECO's second stage when these records were
+written; it is not part of them. See [Open items](#open-items).
 
 ## Targets against results
 
@@ -109,7 +106,8 @@ repository.
 | `make picture` | a picture of the final GDS |
 
 `make ci` (through `.ci/run`) from a clean clone with an empty `HOME` took
-987 s at commit `6e27baa`, against an aim of 20 minutes. `build/` holds every result
+987 s at commit `6e27baa` and 1,300 s at commit `4e85b92` (beside an
+8-thread ECO run), against an aim of 20 minutes. `build/` holds every result
 and can be a link to a cache folder. Each stage
 reruns only when the content of its inputs changes. From a clean checkout on
 8 threads, run F's stages took: synthesis 41 s, placement 32 min, clock tree
@@ -149,54 +147,32 @@ Neither is signed off, because of the open items below, each with its reason.
 
 ## Open items
 
-* The ECO's antenna rounds: on the layouts of runs G, X20 and H the first
-  round's detailed routing (about 220 nets, 436 to 443 diodes, some
-  legalized 164 um from their pins) stalled at 84 to 366 violations, shorts
-  and spacing on Metal4 and TopMetal1, where F's had reached 0 in six
-  passes. Updating the global routes of the diodes' nets before the
-  detailed routing (the antenna repair had already left those 217 nets
-  without wires) took X20 from 366 to about 120 violations after ten
-  passes, still not 0. All of the last 179 violations lie in the channel
-  between the central banks (x 1,200 to 1,500 um, y 950 to 1,800 um), on
-  the normalizer's write data and frame control's status copies, wires
-  over 1 mm long that the antenna round takes off and that the filled
-  channel cannot take back (run X21). This stops the current flow before
-  its sign-off. Buffering every wire over 600 um in the ECO (X22) left 209
-  of the 215 antenna nets but let the antenna round route to 0 violations
-  (1,090 s), at 0.185 ns of setup; it is not in the flow yet.
-* Setup: -0.650 ns at slow on 16 endpoints in the last sign-off (F), through
-  frame control's 48-bit step counter, a ripple chain. Frame control and
-  the delay model are now on the prefix map: the routed layout reads
-  -0.229 ns before the ECO, and the ECO's second round +0.305 ns at slow
-  (X20, H), but no run with them has reached the sign-off.
-* `core_clk` skew 0.800 ns and insertion 3.615 ns at slow on the final
-  layout (targets 0.6 and 3.5 ns; 0.536 and 1.723 ns at fast, met). The
+* No clean run of the current flow has reached the sign-off in these
+  records. Its ECO fixes were judged on X23 (the ECO's second part from a
+  saved database): the first antenna round, which stalled at 84 to 366
+  violations on the layouts of G, X20, H and I (all of the last ones in the
+  channel between the central banks, on bus wires over 1 mm, X21), routed
+  to 0 once every wire over 600 um was buffered (X22, X23). In one session
+  with the repair rounds the same long-wire round read -0.308 ns and the
+  antenna round stalled again (I); the ECO therefore runs as two stages.
+* `core_clk` skew 0.713 ns at slow on X23's final layout (target 0.6 ns;
+  insertion 3.435 ns, met; F: 0.800 and 3.615 ns). The latest sink, bank
+  p03's `normalizer_pending_data[16]` register, sits behind a register-tree
+  branch whose buf_8 drives 0.332 pF (`clkbuf_7_48_0`, 0.31 ns, slew
+  0.25 ns) and a leaf 0.415 ns later, as in F's heavy branch nets. The
   clock nets are routed first, globally and in detail, which removed the
   global router's detours (X6 to X9), but the signal wires routed beside
-  them at minimum spacing add 0.3 to 0.7 ns (0.519 ns and 2.988 ns on the
-  clock wires alone). Three spacing-rule attempts did not route: every clock
-  net (D1, the incremental route after repair looped with GRT-0273; X10, the
-  first detailed pass three times slower with twice the violations) and the
-  908 trunk nets only (X12, GRT-0232 in antenna repair's incremental route).
-  The tree stage's 0.294 ns and 3.466 ns do not predict the routed figures.
-* Slew and capacitance: 16 and 17 pins over at slow (F). `repair_design`
-  judges a net on its Steiner tree and counted as repaired nets that the
-  extraction read over their limits. The ECO's electrical mending (size the
-  driver up, or buffer it) cleared every core pin on F's final routes,
-  routed and extracted (M2); no sign-off has judged it yet.
-* Clock pin slew up to 206.1 ps at typical on 16 pins (F): leaf buffers of
-  the delay model's gated clocks 300 to 360 um from their registers. The
-  ECO's clock mending (a buffer at each group of such pins) took the worst
-  `core_clk` register clock pin from 0.252 to 0.161 ns at slow on F's final
-  routes (M2, about 0.13 ns at typical); no sign-off has judged it yet.
-* Routed utilization 56.98% against the own check's 52% +/- 3: repair,
-  hold and delay cells and antenna diodes add about 4 points to the
-  outline check's 52.76% of the scan netlist.
-* Hold at fast is met by 0.5 ps at sign-off (F), after one delay cell on
-  each of the 4 endpoints that the hold repair left short; the margin is
-  that thin. The mending now takes endpoints under 0.01 ns and repeats on
-  the new routes (M2 showed a mended round leaving one endpoint 6 ps short
-  once routed).
+  them at minimum spacing add 0.3 to 0.7 ns (F: 0.519 ns and 2.988 ns on
+  the clock wires alone). Three spacing-rule attempts did not route: every
+  clock net (D1, GRT-0273; X10, the first detailed pass three times slower
+  with twice the violations) and the 908 trunk nets only (X12, GRT-0232).
+  Splitting the heavy branch nets in the tree stage has not been tried.
+* Routed utilization 57.50% (X23) against the own check's 52% +/- 3:
+  repair, long-wire buffers, hold and delay cells and antenna diodes add
+  about 5 points to the outline check's 52.76% of the scan netlist. No
+  attempt to lower it has been made.
+* Hold at fast is met by 0.020 ns at X23's sign-off, after the mending
+  round's five delay cells; the margin is thin.
 * The own ECO stage repairs hold in the functional session with `scan_en`
   free; the shift mode's other hold checks are timed only at sign-off,
   because the multi-mode timer here crashed on a shift-mode path.
