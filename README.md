@@ -36,8 +36,11 @@ any more (setup +0.235 ns at slow, hold +0.020 ns at fast, clock pin slew
 skew (0.713 ns at slow, insertion 3.435 ns met), and utilization is 57.50%.
 Those rows are removed from `signoff/pending`. Run K, `make signoff` on 8
 threads at commit `4e85b92` with its stages before the ECO taken from run
-I's clean build, was in the ECO's second stage when these records were
-written; it is not part of them. See [Open items](#open-items).
+I's clean build, ended its ECO with X23's figures to the picosecond (setup
++0.235 ns at slow, hold +0.020 ns at fast, only the five board-facing pad
+pins over their slew and capacitance limits; 6,789 s) and was in its
+sign-off step when these records were written; its verdict is not part of
+them. See [Open items](#open-items).
 
 ## Targets against results
 
