@@ -144,6 +144,9 @@ I       ``make signoff`` at ``f24229a``: long-wire  routed         -0.308    —
         first antenna round at 138 violations)
 J       ``477b63e`` from I's route stage (stopped   routed         +0.305    —          -0.004     —         0      —
         at the ECO's second round)
+K       ``make signoff`` at ``4e85b92`` (two-stage  routed         +0.235    —          +0.020     —         0      —
+        ECO), stages to route from I's build: ECO
+        as X23's to the picosecond
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
