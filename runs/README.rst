@@ -198,8 +198,9 @@ Records
 * ``signoff/d2_report.txt``, ``signoff/d2_checks.txt``,
   ``signoff/d2_release.txt``, ``signoff/d2_lane_report.txt``: run D's sign-off
   (route stage D2), its own checks, the ``--release`` run on the same build,
-  and its clock and lane report; ``signoff/layout.png`` is D2's final GDS
-  (``make picture``).
+  and its clock and lane report.
+* ``signoff/layout.png``: run K's final GDS, drawn by ``scripts/gds_picture.py``
+  (the ``make picture`` command) at 1,000 pixels.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
   lines, figures and own checks, and its clock and lane report.
 * ``signoff.csv``: the figures that D2's sign-off run recorded.

@@ -11,7 +11,7 @@ pair's channel means at each frame end, and are read over SPI. The chip is
 hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 54,500
 cells in its scan netlist (outline check of the current RTL).
 
-![Routed and filled layout of run F](runs/signoff/layout.png)
+![Routed and filled layout of run K (make picture on its final GDS)](runs/signoff/layout.png)
 
 **Status: not signed off.** The last run that reached the sign-off from a
 clean checkout is run F (`make signoff` on 8 threads; every stage's inputs
