@@ -148,8 +148,8 @@ The pad ring is closed by corner cells and fillers, so each supply's four pads
 share one rail round the die. The core supply pads join the TopMetal1 and
 TopMetal2 core ring. The timing corners are 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at
--40 C (fast). Run F's sign-off estimates 65.8 mW at the typical corner and
-a static IR drop of 0.62% on ``VDD`` and 0.51% on ``VSS``, against 3% on
+-40 C (fast). Run K's sign-off estimates 62.9 mW at the typical corner and
+a static IR drop of 0.55% on ``VDD`` and 0.48% on ``VSS``, against 3% on
 each.
 
 Board timing
@@ -188,15 +188,14 @@ chip captures it at the next rising edge. The board therefore has to deliver
 every data and marker bit settled by 6.5 ns after the launching edge, and
 keep it until the next edge arrives, measured at the pins. The margin left
 inside the chip is the capture window of the lane report. These figures are
-from the lane report of run F's final layout, routed and extracted, at
-commit ``6bd93b5`` (``runs/signoff/f_lane_report.txt``); run D2's were the
-same:
+from the lane report of run K's final layout, routed and extracted, at
+commit ``4e85b92`` (``runs/signoff/k_lane_report.txt``):
 
 ======  =============================  =============================
 corner  setup slack, worst lane (ns)   hold slack, worst lane (ns)
 ======  =============================  =============================
-slow    0.431 (lane 0)                 0.673 (lane 1)
-fast    1.869 (lane 0)                 0.271 (lane 0)
+slow    0.414 (lane 1)                 0.635 (lane 1)
+fast    1.857 (lane 1)                 0.261 (lane 1)
 ======  =============================  =============================
 
 Each output pad is timed into 10 pF, the board's load plus the pin. A larger
@@ -308,7 +307,7 @@ Hand-off views
 ``make views`` writes the views from the final database, and
 ``make check-views`` reads each of them back with the tool that integration
 uses. The views are build products and are not kept in the repository. The
-last set read back by hand is R6's (run V1 in ``runs/views.rst``); run F's
+last set read back by hand is R6's (run V1 in ``runs/views.rst``); run K's
 views were written by its ``make signoff`` and read back by its own views
 check, which passed.
 
@@ -349,33 +348,32 @@ the views:
 Open items
 ----------
 
-Run F (``make signoff`` from a clean clone, every stage's inputs those of
-commit ``6bd93b5``) is the last sign-off of the design. It is not signed
-off; ``runs/closure.rst`` gives its stages and ``runs/signoff/`` its
-reports. The flow has changed since (prefix maps for frame control and the
-delay model, the ECO's mending rounds); no run of the changed flow has
-reached the sign-off, since the ECO's first antenna round has not finished
-routing on its layouts (runs G, X20 and H), so the table below is F's.
+Run K (``make signoff`` on 8 threads in a clean clone of commit
+``4e85b92``; its stages before the ECO were taken from another clean build
+with the same stage inputs) is the last sign-off of the design:
+SIGNOFF PASS from the sign-off command and from its ``--release`` run, with
+two of the project's own checks failing. ``runs/closure.rst`` gives its
+stages and ``runs/signoff/`` its reports.
 
 =====================================  ==========================================
-item                                   state (run F)
+item                                   state (run K)
 =====================================  ==========================================
-sign-off verdict                       SIGNOFF OPEN (26 pass; setup, electrical
-                                       and clock slew open); ``--release``
-                                       SIGNOFF FAIL on the same three
-setup, functional, slow corner         -0.650 ns on 16 endpoints, frame
-                                       control's step counter increment
-hold and removal, both modes           met at every corner (removal at the
-                                       core-domain reset synchronizer stages
-                                       is not timed in shift mode, as in func)
-slew and capacitance limits            16 and 17 pins over at slow
-clock pin slew                         206.1 ps at typical on 16 pins (limit
-                                       150)
-supply pins, IR drop                   pass
-antenna                                pass
-``core_clk`` skew and insertion        0.825 ns and 3.662 ns at slow on the
-                                       routed clock nets (targets 0.6 and 3.5)
-lane data-bit spread                   0.30 to 0.39 ns on the gate's arcs (met)
+sign-off verdict                       SIGNOFF PASS (29 checks); ``--release``
+                                       SIGNOFF PASS (30 checks)
+setup, functional, slow corner         +0.235 ns (met)
+hold and removal, both modes           met at every corner, +0.020 ns at fast
+                                       (removal at the core-domain reset
+                                       synchronizer stages is not timed in
+                                       shift mode, as in func)
+slew and capacitance limits            met on every core pin
+clock pin slew                         104.7 ps at typical (limit 150)
+supply pins, IR drop                   pass (0.55% on ``VDD``)
+antenna, DRC, LVS                      pass
+``core_clk`` skew and insertion        0.713 ns and 3.435 ns at slow on the
+                                       final layout (targets 0.6 and 3.5; skew
+                                       missed)
+lane data-bit spread                   0.31 to 0.41 ns on the gate's arcs (met)
+routed utilization                     57.50% (own check: 52% +/- 3, missed)
 ``spi_miso`` load                      plain 16 mA pad, whose tables reach
                                        15 pF
 =====================================  ==========================================

@@ -144,9 +144,11 @@ I       ``make signoff`` at ``f24229a``: long-wire  routed         -0.308    —
         first antenna round at 138 violations)
 J       ``477b63e`` from I's route stage (stopped   routed         +0.305    —          -0.004     —         0      —
         at the ECO's second round)
-K       ``make signoff`` at ``4e85b92`` (two-stage  routed         +0.235    —          +0.020     —         0      —
+K       ``make signoff`` at ``4e85b92`` (two-stage  sign-off       +0.235    —          +0.020     —         0      57.50%
         ECO), stages to route from I's build: ECO
-        as X23's to the picosecond
+        as X23's to the picosecond; SIGNOFF PASS,
+        --release PASS, own skew and utilization
+        checks fail
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
@@ -203,7 +205,10 @@ Records
   (the ``make picture`` command) at 1,000 pixels.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
   lines, figures and own checks, and its clock and lane report.
-* ``signoff.csv``: the figures that D2's sign-off run recorded.
+* ``signoff/k_report.txt``, ``signoff/k_release.txt``, ``signoff/k_checks.txt``,
+  ``signoff/k_lane_report.txt``: run K's sign-off, the ``--release`` run on
+  the same build, its own checks and its clock and lane report.
+* ``signoff.csv``: the figures that K's sign-off run recorded.
 * ``views.rst``: V1, the hand-off views written and read back from R6's
   layout, with the read-back failing on bad views, and F1, the floorplan
   check on R6's databases.

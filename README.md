@@ -13,64 +13,63 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run K (make picture on its final GDS)](runs/signoff/layout.png)
 
-**Status: not signed off.** The last run that reached the sign-off from a
-clean checkout is run F (`make signoff` on 8 threads; every stage's inputs
-are those of commit `6bd93b5`): SIGNOFF OPEN, 26 checks pass, and routed
-setup (-0.650 ns at slow), slew and capacitance limits and clock pin slew
-at typical stay open under pending rows; the clock report misses `core_clk`
-skew (0.800 ns) and insertion (3.615 ns) at slow, and routed utilization is
-56.98% against 52% +/- 3.
+**Status: SIGNOFF PASS from the sign-off command; two own checks fail.**
+Run K (`make signoff` on 8 threads in a clean clone of commit `4e85b92`,
+with the pending list of `2d0e109`; its stages before the ECO were taken
+unchanged from run I's clean build of `f24229a`, whose inputs to them are
+the same by content): `signoff run --record` SIGNOFF PASS, 29 checks pass
+(setup +0.235 ns at slow, hold +0.020 ns at fast in both modes, clock pin
+slew 104.7 ps at typical, every core pin within its slew and capacitance
+limits, DRC 3 of 3, LVS 26 of 26, antenna 0), and `signoff run --release`
+on the same build SIGNOFF PASS, 30 checks (`runs/signoff/k_report.txt`,
+`k_release.txt`). Of the own checks, views, TM2.bR spacing, scan shift and
+both four-state checks pass; the clock report misses `core_clk` skew
+(0.713 ns at slow against 0.6; insertion 3.435 ns, met) and routed
+utilization is 57.50% against 52% +/- 3 (`runs/signoff/k_checks.txt`), so
+`make signoff` ends with "not signed off".
 
-Since F the flow maps frame control's and the delay model's carry chains to
-a prefix tree, repairs setup on global routes without buffering, and its ECO
-repairs setup with a 0.3 ns margin, buffers every wire over 600 um before
-the antenna repair, and ends with rounds that mend clock pin slew, slew and
-capacitance limits and hold on the extracted routes; it runs as two stages,
-the second from the database that the first saves (`runs/closure.rst`, runs
-X19 to X23, G, H, I). Run X23, the ECO's second part on the database saved
-after the repair rounds of X20 (not a clean run), reached the sign-off:
-every check passed apart from three pending rows under which nothing failed
-any more (setup +0.235 ns at slow, hold +0.020 ns at fast, clock pin slew
-104.7 ps at typical, DRC 0, LVS 26 of 26, antenna 0;
-`runs/signoff/x23_report.txt`); the own clock report still misses `core_clk`
-skew (0.713 ns at slow, insertion 3.435 ns met), and utilization is 57.50%.
-Those rows are removed from `signoff/pending`. Run K, `make signoff` on 8
-threads at commit `4e85b92` with its stages before the ECO taken from run
-I's clean build, ended its ECO with X23's figures to the picosecond (setup
-+0.235 ns at slow, hold +0.020 ns at fast, only the five board-facing pad
-pins over their slew and capacitance limits; 6,789 s) and was in its
-sign-off step when these records were written; its verdict is not part of
-them. See [Open items](#open-items).
+The fixes since run F (SIGNOFF OPEN: setup -0.650 ns, slew and capacitance
+limits, clock pin slew) are in `runs/closure.rst`: frame control's and the
+delay model's carry chains on a prefix tree, setup repair on global routes
+without buffering, and an ECO in two stages that repairs setup with a 0.3 ns
+margin, buffers every wire over 600 um before the antenna repair (which had
+stalled on four layouts before), and mends clock pin slew, the electrical
+limits and hold on the extracted routes (runs X19 to X23, G, H, I, K). See
+[Open items](#open-items).
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup -0.650 ns on 16 of 20,588 endpoints, 5.819 ns in all, routed and extracted (missed); -0.773 ns after placement | F |
-| hold, both corners | 0 ns or more | +0.0005 ns at fast, both modes (met); removal met in both modes | F |
-| lane clocks | 10 ns, positive window at both corners | setup 0.431 to 0.543 ns, hold 0.673 to 0.733 ns at slow; setup 1.869 to 1.898 ns, hold 0.271 to 0.282 ns at fast | F |
-| lane data-bit spread | 0.6 ns at both corners | 0.300 to 0.392 ns slow, 0.302 to 0.330 ns fast on the gate's arcs (met); 0.94 to 1.08 ns slow on the timer's worst arcs (not judged) | F |
-| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.800 ns / 3.615 ns slow (both missed), 0.536 ns / 1.723 ns fast, final layout; 0.294 ns / 3.466 ns at the tree stage | F |
-| lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.057 to 0.110 ns / 1.004 ns at slow | F |
+| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup +0.235 ns at slow, routed and extracted (met); F: -0.650 ns | K |
+| hold, both corners | 0 ns or more | +0.020 ns at fast (met), both modes; removal met in both modes | K |
+| lane clocks | 10 ns, positive window at both corners | setup 0.414 to 0.529 ns, hold 0.635 to 0.747 ns at slow; setup 1.857 to 1.897 ns, hold 0.261 to 0.298 ns at fast | K |
+| lane data-bit spread | 0.6 ns at both corners | 0.318 to 0.412 ns slow, 0.307 to 0.336 ns fast on the gate's arcs (met); 0.967 to 1.131 ns slow on the timer's worst arcs (not judged) | K |
+| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.713 ns / 3.435 ns slow (skew missed, insertion met), 0.394 ns / 1.589 ns fast, final layout | K |
+| lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.059 to 0.087 ns / 0.989 ns at slow | K |
+| clock pin slew | 150 ps at typical | 104.7 ps (met); F: 206.1 ps | K |
+| slew and capacitance limits | the library's and the SDC's | met on every core pin; the five board-facing pad pins are held to their tables' range | K |
 | sustained rate, slowest lane | at least 99.99 samples per µs | 100.000 | bench `workload` |
 | samples dropped | 0 | 0 | bench `workload` |
 | lane pin to lag-0 accumulator | at most 20 core cycles, equal on all channels | 17.2 to 18.1, equal | bench `latency` |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30) by the design's own bench, 100% in control | F |
-| coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | F |
-| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 56.98% routed (missed the 3-point tolerance) | F |
-| DRC | clean | 3 of 3 items pass with the metal fill; the kit's extra rule sets not run | F |
-| LVS | clean | 26 of 26 items pass | F |
-| antenna | clean | pass (0 nets) | F |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | F |
-| scan shift, four-state reset | every chain, no unknown control output | pass (3 chains, 512 bits each, 0 mismatches); four-state pass on the synthesized and final netlists | F |
-| static IR drop | 3% per rail | 0.62% on VDD, 0.51% on VSS; power 65.8 mW | F |
-| RTL against the final netlist | proved equal | rtl 7 of 7, equiv 6 of 6, gatesim 24 of 24 | F |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30) by the design's own bench, 93.3% (28 of 30) with the extra bench, 100% in control | K |
+| coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | K |
+| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.50% routed (misses the own check's 3-point tolerance) | K |
+| DRC | clean | 3 of 3 items pass with the metal fill, 0 violations; the kit's extra rule sets not run | K |
+| 26 of 26 items pass | clean | 26 of 26 items pass | K |
+| antenna | clean | pass (0 nets) | K |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | K |
+| scan shift, four-state reset | every chain, no unknown control output | pass (3 chains of 3,324 to 3,325 flops, 0 mismatches); four-state pass on the synthesized and final netlists | K |
+| static IR drop | 3% per rail | 0.55% on VDD, 0.48% on VSS; power 62.9 mW at typical | K |
+| RTL against the final netlist | proved equal | rtl 7 of 7, equiv 6 of 6, gatesim 24 of 24 | K |
 
-Every figure marked F comes from run F's `make signoff`, whose stage inputs
-are those of commit `6bd93b5`; the bench figures come from its sign-off's
-bench check. The run table and the records of each run are in
-[runs/](runs/README.rst), and the verdicts and report excerpts of R5, R6, D2
-and F are in `runs/signoff/`.
+Every figure marked K comes from run K's `make signoff` (8 threads, clean
+clone of commit `4e85b92` with the pending list of `2d0e109`; its stages
+before the ECO were taken unchanged from run I's clean build, whose inputs
+to them are the same by content); the bench figures come from its
+sign-off's bench check. The run table and the records of each run are in
+[runs/](runs/README.rst), and the verdicts and report excerpts of R5, R6,
+D2, F, X23 and K are in `runs/signoff/`.
 
 ## RTL freeze and outline
 
@@ -134,31 +133,32 @@ sign-off run with the own checks about 47 min (13,015 s in all).
 Release 1.0 is recorded and is **not signed off**. Its build was run D's
 (route stage D2 at commit `15d8f6e`): SIGNOFF FAIL, and `--release` SIGNOFF
 FAIL (`runs/signoff/d2_report.txt`, `d2_release.txt`). The current design's
-last build is run F's, at commit `6bd93b5`, whose rtl/ is that of the release
-and whose flow/ and constraints/ carry the fixes since:
+last build is run K's, at commit `4e85b92`, whose rtl/ is that of the
+release and whose flow/ and constraints/ carry the fixes since:
 
-* `make signoff` (F): SIGNOFF OPEN, 26 checks pass; slack (setup), clocks
-  (clock pin slew at typical) and electrical stay open under pending rows.
-  Own checks: views, tm2_spacing, scan_shift, xstate_synth and xstate_final
-  pass; clock_report and utilization fail (`runs/signoff/f_checks.txt`).
+* `make signoff` (K): SIGNOFF PASS, 29 checks pass. Own checks: views,
+  tm2_spacing, scan_shift, xstate_synth and xstate_final pass; clock_report
+  (core_clk skew) and utilization fail (`runs/signoff/k_checks.txt`).
 * `signoff run signoff/xcorr_chip.toml --release` on the same build:
-  SIGNOFF FAIL, 27 checks pass; slack, clocks and electrical fail, since a
-  release takes no pending row (`runs/signoff/f_release.txt`).
-* Figures: the table above; the reports are in `runs/signoff/` (F).
+  SIGNOFF PASS, 30 checks pass (`runs/signoff/k_release.txt`).
+* Figures: the table above; the reports are in `runs/signoff/` (K).
 
-Neither is signed off, because of the open items below, each with its reason.
+No new release is recorded from K: two own checks fail (open items below),
+and K's stages before the ECO came from another clean build rather than
+its own empty folder.
 
 ## Open items
 
-* No clean run of the current flow has reached the sign-off in these
-  records. Its ECO fixes were judged on X23 (the ECO's second part from a
-  saved database): the first antenna round, which stalled at 84 to 366
-  violations on the layouts of G, X20, H and I (all of the last ones in the
-  channel between the central banks, on bus wires over 1 mm, X21), routed
-  to 0 once every wire over 600 um was buffered (X22, X23). In one session
-  with the repair rounds the same long-wire round read -0.308 ns and the
-  antenna round stalled again (I); the ECO therefore runs as two stages.
-* `core_clk` skew 0.713 ns at slow on X23's final layout (target 0.6 ns;
+* Run K's stages from synthesis to routing were not run in its own empty
+  folder: they were taken from run I's clean build of `f24229a`, whose
+  inputs to them are the same by content (stage hashes), to fit the
+  session. A `make signoff` of the final commit from an empty folder has
+  not been run.
+* The ECO's long-wire round gave different routes in one session with the
+  repair rounds (run I: 4,780 of 7,709 changed nets unrouted, -0.308 ns,
+  the antenna round stalled) than from the saved database (5,272, +0.120 ns,
+  clean); the two-stage ECO avoids this but its cause was not read.
+* `core_clk` skew 0.713 ns at slow on K's and X23's final layouts (target 0.6 ns;
   insertion 3.435 ns, met; F: 0.800 and 3.615 ns). The latest sink, bank
   p03's `normalizer_pending_data[16]` register, sits behind a register-tree
   branch whose buf_8 drives 0.332 pF (`clkbuf_7_48_0`, 0.31 ns, slew
@@ -170,11 +170,11 @@ Neither is signed off, because of the open items below, each with its reason.
   clock net (D1, GRT-0273; X10, the first detailed pass three times slower
   with twice the violations) and the 908 trunk nets only (X12, GRT-0232).
   Splitting the heavy branch nets in the tree stage has not been tried.
-* Routed utilization 57.50% (X23) against the own check's 52% +/- 3:
+* Routed utilization 57.50% (K, X23) against the own check's 52% +/- 3:
   repair, long-wire buffers, hold and delay cells and antenna diodes add
   about 5 points to the outline check's 52.76% of the scan netlist. No
   attempt to lower it has been made.
-* Hold at fast is met by 0.020 ns at X23's sign-off, after the mending
+* Hold at fast is met by 0.020 ns at K's sign-off, after the mending
   round's five delay cells; the margin is thin.
 * The own ECO stage repairs hold in the functional session with `scan_en`
   free; the shift mode's other hold checks are timed only at sign-off,
