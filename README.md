@@ -56,7 +56,7 @@ limits and hold on the extracted routes (runs X19 to X23, G, H, I, K). See
 | coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | K |
 | core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.50% routed (misses the own check's 3-point tolerance) | K |
 | DRC | clean | 3 of 3 items pass with the metal fill, 0 violations; the kit's extra rule sets not run | K |
-| 26 of 26 items pass | clean | 26 of 26 items pass | K |
+| LVS | clean | 26 of 26 items pass | K |
 | antenna | clean | pass (0 nets) | K |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | pass | K |
 | scan shift, four-state reset | every chain, no unknown control output | pass (3 chains of 3,324 to 3,325 flops, 0 mismatches); four-state pass on the synthesized and final netlists | K |
