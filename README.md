@@ -108,8 +108,9 @@ repository.
 | `make picture` | a picture of the final GDS |
 
 `make ci` (through `.ci/run`) from a clean clone with an empty `HOME` took
-987 s at commit `6e27baa` and 1,300 s at commit `4e85b92` (beside an
-8-thread ECO run), against an aim of 20 minutes. `build/` holds every result
+987 s at commit `6e27baa`, 1,300 s at commit `4e85b92` (beside an
+8-thread ECO run) and 882 s at commit `ddfeaea`, against an aim of 20
+minutes. `build/` holds every result
 and can be a link to a cache folder. Each stage
 reruns only when the content of its inputs changes. From a clean checkout on
 8 threads, run F's stages took: synthesis 41 s, placement 32 min, clock tree
