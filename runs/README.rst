@@ -149,10 +149,23 @@ K       ``make signoff`` at ``4e85b92`` (two-stage  sign-off       +0.235    —
         as X23's to the picosecond; SIGNOFF PASS,
         --release PASS, own skew and utilization
         checks fail
+X24     skew step in the ECO's mending rounds,      routed         +0.252    —          +0.018     —         —      —
+        from K's final layout, window 0.55 ns:
+        spread 0.710 to 0.634 ns
+X25     skew step, no leaf sizing, up to four       routed         +0.235    —          -0.093     —         —      —
+        buffers a leaf: 0.713 to 0.634 ns after
+        one round (stopped in the second)
+X26     skew step on whole subtrees, window         routed         +0.236    —          +0.003     —         —      —
+        0.5 ns: 0.616 ns after one round, 0.653
+        after two (killed for memory in the third)
+M       ``make signoff`` at ``efca604`` from an     sign-off       +0.235    —          +0.020     —         0      57.50%
+        empty folder: K's figures at every stage;
+        SIGNOFF PASS, --release PASS, own skew and
+        utilization checks fail
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X23, A1, A2, C, D1, D2, F, G, H, I and J are recorded in ``closure.rst`` and E9 in
+X1 to X26, A1, A2, C, D1, D2, F, G, H, I, J, K and M are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
@@ -201,14 +214,19 @@ Records
   ``signoff/d2_release.txt``, ``signoff/d2_lane_report.txt``: run D's sign-off
   (route stage D2), its own checks, the ``--release`` run on the same build,
   and its clock and lane report.
-* ``signoff/layout.png``: run K's final GDS, drawn by ``scripts/gds_picture.py``
-  (the ``make picture`` command) at 1,000 pixels.
+* ``signoff/layout.png``: run M's final GDS, drawn by ``scripts/gds_picture.py``
+  (the ``make picture`` command's script and arguments) at 1,000 pixels; the
+  picture of K's GDS was the same file byte for byte.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
   lines, figures and own checks, and its clock and lane report.
 * ``signoff/k_report.txt``, ``signoff/k_release.txt``, ``signoff/k_checks.txt``,
   ``signoff/k_lane_report.txt``: run K's sign-off, the ``--release`` run on
   the same build, its own checks and its clock and lane report.
-* ``signoff.csv``: the figures that K's sign-off run recorded.
+* ``signoff/m_report.txt``, ``signoff/m_release.txt``, ``signoff/m_checks.txt``,
+  ``signoff/m_lane_report.txt``: run M's sign-off, the ``--release`` run on
+  the same build, its own checks and its clock and lane report.
+* ``signoff.csv``: the figures that K's sign-off run recorded; M's
+  ``--record`` wrote the same file.
 * ``views.rst``: V1, the hand-off views written and read back from R6's
   layout, with the read-back failing on bad views, and F1, the floorplan
   check on R6's databases.
