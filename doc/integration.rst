@@ -148,7 +148,7 @@ The pad ring is closed by corner cells and fillers, so each supply's four pads
 share one rail round the die. The core supply pads join the TopMetal1 and
 TopMetal2 core ring. The timing corners are 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at
--40 C (fast). Run K's sign-off estimates 62.9 mW at the typical corner and
+-40 C (fast). Run M's sign-off (as run K's) estimates 62.9 mW at the typical corner and
 a static IR drop of 0.55% on ``VDD`` and 0.48% on ``VSS``, against 3% on
 each.
 
@@ -188,8 +188,9 @@ chip captures it at the next rising edge. The board therefore has to deliver
 every data and marker bit settled by 6.5 ns after the launching edge, and
 keep it until the next edge arrives, measured at the pins. The margin left
 inside the chip is the capture window of the lane report. These figures are
-from the lane report of run K's final layout, routed and extracted, at
-commit ``4e85b92`` (``runs/signoff/k_lane_report.txt``):
+from the lane report of run M's final layout, routed and extracted, at
+commit ``efca604`` (``runs/signoff/m_lane_report.txt``, the same as run
+K's):
 
 ======  =============================  =============================
 corner  setup slack, worst lane (ns)   hold slack, worst lane (ns)
@@ -307,7 +308,7 @@ Hand-off views
 ``make views`` writes the views from the final database, and
 ``make check-views`` reads each of them back with the tool that integration
 uses. The views are build products and are not kept in the repository. The
-last set read back by hand is R6's (run V1 in ``runs/views.rst``); run K's
+last set read back by hand is R6's (run V1 in ``runs/views.rst``); run M's
 views were written by its ``make signoff`` and read back by its own views
 check, which passed.
 
@@ -348,15 +349,15 @@ the views:
 Open items
 ----------
 
-Run K (``make signoff`` on 8 threads in a clean clone of commit
-``4e85b92``; its stages before the ECO were taken from another clean build
-with the same stage inputs) is the last sign-off of the design:
+Run M (``make signoff`` on 8 threads in a clean clone of commit
+``efca604``, with ``build/`` linked to an empty cache folder) is the last
+sign-off of the design:
 SIGNOFF PASS from the sign-off command and from its ``--release`` run, with
 two of the project's own checks failing. ``runs/closure.rst`` gives its
 stages and ``runs/signoff/`` its reports.
 
 =====================================  ==========================================
-item                                   state (run K)
+item                                   state (run M)
 =====================================  ==========================================
 sign-off verdict                       SIGNOFF PASS (29 checks); ``--release``
                                        SIGNOFF PASS (30 checks)
