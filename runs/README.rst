@@ -158,6 +158,9 @@ X25     skew step, no leaf sizing, up to four       routed         +0.235    —
 X26     skew step on whole subtrees, window         routed         +0.236    —          +0.003     —         —      —
         0.5 ns: 0.616 ns after one round, 0.653
         after two (killed for memory in the third)
+X27     X26 with each buffer timed in the session:  routed         +0.236    —          -0.038     —         —      —
+        0.630 ns after one round (stopped in the
+        second)
 M       ``make signoff`` at ``efca604`` from an     sign-off       +0.235    —          +0.020     —         0      57.50%
         empty folder: K's figures at every stage;
         SIGNOFF PASS, --release PASS, own skew and
@@ -165,7 +168,7 @@ M       ``make signoff`` at ``efca604`` from an     sign-off       +0.235    —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X26, A1, A2, C, D1, D2, F, G, H, I, J, K and M are recorded in ``closure.rst`` and E9 in
+X1 to X27, A1, A2, C, D1, D2, F, G, H, I, J, K and M are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all

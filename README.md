@@ -165,13 +165,14 @@ below).
   the clock wires alone). Three spacing-rule attempts did not route: every
   clock net (D1, GRT-0273; X10, the first detailed pass three times slower
   with twice the violations) and the 908 trunk nets only (X12, GRT-0232).
-  Three versions of a skew step in the ECO's mending rounds, which sizes up
+  Four versions of a skew step in the ECO's mending rounds, which sizes up
   buffers above late subtrees and puts buffers ahead of early ones on the
-  extracted arrivals, ran from K's final layout (X24 to X26 in
-  `runs/closure.rst`): 0.634 ns after three rounds, 0.634 and 0.616 ns after
-  one round, and no convergence under 0.6 ns (X26's second round read
-  0.653 ns). The step is kept on the branch `skew-mending`, not in the
-  flow that M signed off.
+  extracted arrivals, ran from K's final layout (X24 to X27 in
+  `runs/closure.rst`): 0.634 ns after three rounds, then 0.634, 0.616 and
+  0.630 ns after one round, and no convergence under 0.6 ns (X26's second
+  round read 0.653 ns: a buffer ahead of a branch buffer delays 0.10 to
+  0.18 ns, far more than ahead of a leaf). The step is kept on the branch
+  `skew-mending`, not in the flow that M signed off.
 * Routed utilization 57.50% (M, K) against the own check's 52% +/- 3. The
   scan netlist fills 52.77% of the fixed outline; timing-driven
   placement's fanout repair (the library's limit of 8) and other placement
