@@ -158,9 +158,9 @@ X25     skew step, no leaf sizing, up to four       routed         +0.235    —
 X26     skew step on whole subtrees, window         routed         +0.236    —          +0.003     —         —      —
         0.5 ns: 0.616 ns after one round, 0.653
         after two (killed for memory in the third)
-X27     X26 with each buffer timed in the session:  routed         +0.236    —          -0.038     —         —      —
-        0.630 ns after one round (stopped in the
-        second)
+X27     X26 with each buffer timed in the session:  routed         +0.237    —          +0.016     —         —      —
+        0.630 ns after one round, 0.648 after two
+        (stopped at the third)
 M       ``make signoff`` at ``efca604`` from an     sign-off       +0.235    —          +0.020     —         0      57.50%
         empty folder: K's figures at every stage;
         SIGNOFF PASS, --release PASS, own skew and

@@ -170,9 +170,9 @@ below).
   buffers above late subtrees and puts buffers ahead of early ones on the
   extracted arrivals, ran from K's final layout (X24 to X27 in
   `runs/closure.rst`): 0.634 ns after three rounds, then 0.634, 0.616 and
-  0.630 ns after one round, and no convergence under 0.6 ns (X26's second
-  round read 0.653 ns: a buffer ahead of a branch buffer delays 0.10 to
-  0.18 ns, far more than ahead of a leaf). The step is kept on the branch
+  0.630 ns after one round, and no convergence under 0.6 ns (the second
+  rounds of X26 and X27 read 0.653 and 0.648 ns: a buffer ahead of a branch
+  buffer delays 0.10 to 0.18 ns, far more than ahead of a leaf). The step is kept on the branch
   `skew-mending`, not in the flow that M signed off.
 * Routed utilization 57.50% (M, K) against the own check's 52% +/- 3. The
   scan netlist fills 52.77% of the fixed outline; timing-driven
