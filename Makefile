@@ -48,16 +48,22 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_BUFFER_DISTANCE := 100
 HOLD_MARGIN := 0.03
 
+# Clock skew ECO
+# Spread of core_clk arrivals at slow that the skew stage aims for, in ns,
+# under the target of 0.6 (flow/skew.tcl), and its largest number of rounds
+SKEW_WINDOW := 0.5
+SKEW_ROUNDS := 4
+
 export TMPDIR := /tmp
 export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION CORE_SIDE \
   MACRO_HALO CHANNEL_LIMIT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TOP_LAYER CLOCK_SPACING \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN SKEW_WINDOW SKEW_ROUNDS
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco-repair eco ci-place check-floorplan check-outline clean FORCE
-all: eco
+.PHONY: all synth floorplan pdn place cts route eco-repair eco skew ci-place check-floorplan check-outline clean FORCE
+all: skew
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -66,7 +72,8 @@ place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco-repair: $(BUILD)/eco_repair.odb
-eco: $(BUILD)/final.odb
+eco: $(BUILD)/eco.odb
+skew: $(BUILD)/final.odb
 
 $(LOGS):
 	mkdir -p $@
@@ -103,6 +110,9 @@ $(BUILD)/eco_repair.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
 $(BUILD)/eco.inputs: $(BUILD)/eco_repair.odb FORCE | $(LOGS)
 	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
+$(BUILD)/skew.inputs: $(BUILD)/eco.odb FORCE | $(LOGS)
+	$(call inputs,flow/skew.tcl flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,SKEW_WINDOW|SKEW_ROUNDS|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+
 # Run a stage with its log and time
 define run_stage
 	@echo "$(1): start"
@@ -137,8 +147,12 @@ $(BUILD)/routed.odb: $(BUILD)/route.inputs
 $(BUILD)/eco_repair.odb: $(BUILD)/eco_repair.inputs
 	$(call run_stage,eco_repair,ECO_PART=repair $(OPENROAD) flow/eco.tcl)
 
-$(BUILD)/final.odb: $(BUILD)/eco.inputs
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call run_stage,eco,ECO_PART=antenna $(OPENROAD) flow/eco.tcl)
+
+# Mend the core_clk skew on the extracted routes, in rounds (flow/skew.tcl)
+$(BUILD)/final.odb: $(BUILD)/skew.inputs
+	$(call run_stage,skew,$(OPENROAD) flow/skew.tcl)
 
 # Run through global placement and check
 ci-place: $(BUILD)/place.inputs

@@ -26,7 +26,7 @@ proc extract_apart {prefix} {
 # Two parts, each a stage of its own
 # ECO_PART=repair runs the repair rounds on routed.odb and saves
 # eco_repair.odb; ECO_PART=antenna reads that database in a new session and
-# runs the long-wire round, the antenna repair and the mending to final.odb.
+# runs the long-wire round, the antenna repair and the mending to eco.odb.
 # Run in one session (run I), the long-wire round's reroute left 4,780 of the
 # 7,709 changed nets with wires to take off and read -0.308 ns at slow, and
 # the first antenna round stalled (138 violations after ten passes); from the
@@ -809,10 +809,8 @@ for {set round 1} {$round <= 3} {incr round} {
 rename_nets_apart
 
 # Save
-write_db $build/final.odb
-write_def $build/final.def
-write_sdc $build/final.sdc
-write_verilog $build/final.v
+# The clock skew stage (flow/skew.tcl) takes this layout to final.odb.
+write_db $build/eco.odb
 
 # Time the result
 extract_corners $build/eco_after
