@@ -20,7 +20,8 @@ placement   ``flow/place.tcl``      ``place.odb``, ``place.sdc``, ``place.def``,
 clock tree  ``flow/cts.tcl``        ``cts.odb``, ``cts.sdc``
 routing     ``flow/route.tcl``      ``routed.odb``, ``global_route.odb``
 ECO repair  ``flow/eco.tcl``        ``eco_repair.odb``
-ECO         ``flow/eco.tcl``        ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
+ECO         ``flow/eco.tcl``        ``eco.odb``
+clock skew  ``flow/skew.tcl``       ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
 ==========  ======================  ================================================================
 
 Synthesis reads every file in ``rtl/`` with ``read_slang``, flattens the
@@ -257,8 +258,40 @@ antennas repaired, and the routes extracted again; the steps repeat until
 they change nothing, three rounds at most, since a routed round can take a
 mended endpoint back under its margin (runs M1 and M2 of the closure record
 give the steps' figures on F's final database). The stage
-writes ``final.odb``, ``final.def``, ``final.sdc`` and ``final.v``. Every
-later step (views, GDS, sign-off) reads ``final.odb``.
+writes ``eco.odb``.
+
+The clock skew stage takes ``eco.odb`` to ``final.odb``, which every later
+step (views, GDS, sign-off) reads. The tree stage balances ``core_clk`` on
+estimated wires, and the signal wires routed beside the clock nets spread
+the arrivals again: the ECO's layout of runs K and M read 2.722 to 3.435 ns
+at slow over the register and SRAM clock pins, 0.713 ns against the target
+of 0.6. The stage mends that spread on the extracted routes, in rounds of
+``SKEW_ROUNDS`` at most, each in a session of its own from the best layout
+so far. A round takes the arrivals at slow below every buffer and clock gate
+of the tree. Walking down from the top, the highest subtree whose pins reach
+past a window's high end (the latest pin less 0.1 ns) and all arrive at
+least 0.15 ns after its low end (``SKEW_WINDOW`` below) has the weakest
+buffer of its first chain sized up, and each subtree whose pins all arrive
+before the window gets one buffer ahead of its clock input at its own place,
+in the size (``sg13g2_buf_1`` to ``sg13g2_buf_8``) whose step the timer puts
+nearest the window's low end without passing 0.05 ns under the latest pin
+left. A subtree whose pins spread wider than the window holds, whose move
+would take pins out of it, or whose cells lack the setup slack for the
+step, is split into its children. Every move is timed with the nets on
+their extracted parasitics: with the resizer's placement source, which the
+ECO sets, a changed net is estimated on its Steiner tree, and one buffer
+ahead of ``clkbuf_4_3_0`` read its subtree 0.24 ns earlier instead of later
+(run X28). The round then routes its changes as the ECO does, repairs hold
+(``HOLD_MARGIN``) and, where it is short, setup on the extracted routes,
+mends the last hold and electrical misses with the ECO's mending steps,
+and extracts the result. A round is kept only when its spread is at least
+5 ps smaller and setup, hold and the electrical limits hold as before;
+otherwise the rounds end, so a round that overshoots is dropped rather
+than mended (the same step inside the ECO's mending rounds, runs X24 to
+X27, had no way back and ended at 0.616 to 0.653 ns). The routing, repair
+and mending steps are the ECO's own procedures, read from ``flow/eco.tcl``
+without its top level. ``SKEW_PLAN_ONLY`` stops a round after its moves, to
+read them without routing.
 
 Scan chains
 -----------
@@ -289,7 +322,8 @@ target                      result
 ``make cts``                clock trees, with setup and hold repair
 ``make route``              routed, filled design (``routed.odb``)
 ``make eco-repair``         the ECO's repair rounds (``eco_repair.odb``)
-``make eco``                the rest of the timing ECO (``final.odb``)
+``make eco``                the rest of the timing ECO (``eco.odb``)
+``make skew``               the clock skew ECO (``final.odb``)
 ``make check-outline``      ``scripts/utilization.py`` on the floorplan's scan
                             netlist, 52% within one point
 ``make ci-place``           global placement, scan stitching, the CI checks
@@ -340,6 +374,8 @@ variable                  value             meaning
 ``CTS_CLUSTER_DIAMETER``  60                um, largest leaf cluster
 ``CTS_BUFFER_DISTANCE``   100               um between buffers of the lane trees
 ``HOLD_MARGIN``           0.03              ns kept above zero hold slack
+``SKEW_WINDOW``           0.5               ns, core_clk spread at slow that the clock skew stage aims for
+``SKEW_ROUNDS``           4                 largest number of clock skew rounds
 ========================  ================  =================================================================
 
 Die and core
