@@ -349,20 +349,23 @@ the views:
 Open items
 ----------
 
-Run M (``make signoff`` on 8 threads in a clean clone of commit
-``efca604``, with ``build/`` linked to an empty cache folder) is the last
-sign-off of the design:
-SIGNOFF PASS from the sign-off command and from its ``--release`` run, with
-two of the project's own checks failing. ``runs/closure.rst`` gives its
-stages and ``runs/signoff/`` its reports.
+Run N (``make views`` and ``make signoff`` on 8 threads in a clean clone
+of commit ``437acf3``, on a copy of run M's build folder, so that its
+stages up to the ECO are those of run M, a build of ``efca604`` from an
+empty folder) is the last sign-off of the design: SIGNOFF PASS from the
+sign-off command, with the project's utilization check failing. Run M
+before it gave SIGNOFF PASS and ``--release`` SIGNOFF PASS, with the clock
+report failing on ``core_clk`` skew. ``runs/closure.rst`` gives the stages
+and ``runs/signoff/`` the reports.
 
 =====================================  ==========================================
-item                                   state (run M)
+item                                   state (run N)
 =====================================  ==========================================
 sign-off verdict                       SIGNOFF PASS (29 checks); ``--release``
-                                       SIGNOFF PASS (30 checks)
+                                       not run on N (M: SIGNOFF PASS, 30
+                                       checks)
 setup, functional, slow corner         +0.235 ns (met)
-hold and removal, both modes           met at every corner, +0.020 ns at fast
+hold and removal, both modes           met at every corner, +0.030 ns at fast
                                        (removal at the core-domain reset
                                        synchronizer stages is not timed in
                                        shift mode, as in func)
@@ -370,11 +373,12 @@ slew and capacitance limits            met on every core pin
 clock pin slew                         104.7 ps at typical (limit 150)
 supply pins, IR drop                   pass (0.55% on ``VDD``)
 antenna, DRC, LVS                      pass
-``core_clk`` skew and insertion        0.713 ns and 3.435 ns at slow on the
-                                       final layout (targets 0.6 and 3.5; skew
-                                       missed)
+``core_clk`` skew and insertion        0.459 ns and 3.318 ns at slow, 0.284
+                                       and 1.504 ns at fast, on the final
+                                       layout (targets 0.6 and 3.5; met)
 lane data-bit spread                   0.31 to 0.41 ns on the gate's arcs (met)
-routed utilization                     57.50% (own check: 52% +/- 3, missed)
+routed utilization                     57.51% (own check: 52% +/- 3, missed
+                                       after three attempts)
 ``spi_miso`` load                      plain 16 mA pad, whose tables reach
                                        15 pF
 =====================================  ==========================================

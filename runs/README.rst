@@ -165,10 +165,22 @@ M       ``make signoff`` at ``efca604`` from an     sign-off       +0.235    —
         empty folder: K's figures at every stage;
         SIGNOFF PASS, --release PASS, own skew and
         utilization checks fail
+X28     clock skew stage by hand from M's final     routed         +0.235    —          +0.030     —         —      —
+        layout: moves timed on extracted wires,
+        one round kept: 0.713 to 0.459 ns
+X29     placement with the timing-driven repair     place          -0.138    —          -0.624     —         —      54.63%
+        virtual (M: 54.42%, -0.788 ns)
+X30     long-wire round on sg13g2_buf_4, before     routed         +0.305    —          -0.009     —         —      —
+        routing: 0.28 points back
+X31     area recovery at placement: 0.10 points     place          -0.869    —          -0.628     —         —      54.33%
+        back
+N       skew stage of ``437acf3`` on M's stages,    sign-off       +0.235    —          +0.030     —         0      57.51%
+        one round: core_clk 0.459 ns; SIGNOFF
+        PASS, own utilization check fails
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X27, A1, A2, C, D1, D2, F, G, H, I, J, K and M are recorded in ``closure.rst`` and E9 in
+X1 to X31, A1, A2, C, D1, D2, F, G, H, I, J, K, M and N are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all

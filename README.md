@@ -13,38 +13,44 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run M (make picture's script on its final GDS)](runs/signoff/layout.png)
 
-**Status: SIGNOFF PASS from the sign-off command; two own checks fail.**
-Run M (`make signoff` on 8 threads in a clean clone of commit `efca604`,
-`build/` linked to an empty cache folder): `signoff run --record` SIGNOFF
-PASS, 29 checks pass (setup +0.235 ns at slow, hold +0.020 ns at fast in
-both modes, clock pin slew 104.7 ps at typical, every core pin within its
-slew and capacitance limits, DRC 3 of 3, LVS 26 of 26, antenna 0), and
-`signoff run --release` on the same build SIGNOFF PASS, 30 checks
-(`runs/signoff/m_report.txt`, `m_release.txt`). Of the own checks, views,
-TM2.bR spacing, scan shift and both four-state checks pass; the clock
-report misses `core_clk` skew (0.713 ns at slow against 0.6; insertion
-3.435 ns, met) and routed utilization is 57.50% against 52% +/- 3
-(`runs/signoff/m_checks.txt`), so `make signoff` ends with "not signed
-off". Every stage of M gave run K's figures to the picosecond.
+**Status: SIGNOFF PASS from the sign-off command; the own utilization check
+fails (a listed miss).** Run N (`make views` and `make signoff` on 8 threads
+in a clean clone of commit `437acf3`, which adds the clock skew stage, on a
+copy of run M's build folder, so that the stages up to the ECO are M's and
+the skew stage, fill, views and sign-off ran anew): `signoff run --record`
+SIGNOFF PASS, 29 checks pass (setup +0.235 ns at slow, hold +0.030 ns at
+fast in both modes, clock pin slew 104.7 ps at typical, every core pin
+within its slew and capacitance limits, DRC 3 of 3, LVS 26 of 26, antenna
+0) (`runs/signoff/n_report.txt`). Of the own checks, views, the clock and
+lane report (`core_clk` skew 0.459 ns and insertion 3.318 ns at slow), TM2.bR
+spacing, scan shift and both four-state checks pass; routed utilization is
+57.51% against 52% +/- 3 (`runs/signoff/n_checks.txt`), a target that three
+attempts have missed (listed in `signoff/pending`), so `make signoff` ends
+with "not signed off". Run M (`make signoff` from an empty folder at commit
+`efca604`, before the skew stage) gave SIGNOFF PASS and `--release` SIGNOFF
+PASS with `core_clk` skew at 0.713 ns. A `make signoff` of the skew stage's
+commit from an empty folder (run Q) is recorded below where it has finished.
 
 The fixes since run F (SIGNOFF OPEN: setup -0.650 ns, slew and capacitance
 limits, clock pin slew) are in `runs/closure.rst`: frame control's and the
 delay model's carry chains on a prefix tree, setup repair on global routes
-without buffering, and an ECO in two stages that repairs setup with a 0.3 ns
+without buffering, an ECO in two stages that repairs setup with a 0.3 ns
 margin, buffers every wire over 600 um before the antenna repair (which had
 stalled on four layouts before), and mends clock pin slew, the electrical
-limits and hold on the extracted routes (runs X19 to X23, G, H, I, K, M). See
-[Open items](#open-items).
+limits and hold on the extracted routes (runs X19 to X23, G, H, I, K, M),
+and a clock skew stage that moves whole subtrees of `core_clk` on the
+extracted routes in rounds that are kept only when they lower the spread
+(X28, N). See [Open items](#open-items).
 
 ## Targets against results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup +0.235 ns at slow, routed and extracted (met); F: -0.650 ns | M |
-| hold, both corners | 0 ns or more | +0.020 ns at fast (met), both modes; removal met in both modes | M |
+| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup +0.235 ns at slow, routed and extracted (met); F: -0.650 ns | N |
+| hold, both corners | 0 ns or more | +0.030 ns at fast (met), both modes; removal met in both modes; M: +0.020 ns | N |
 | lane clocks | 10 ns, positive window at both corners | setup 0.414 to 0.529 ns, hold 0.635 to 0.747 ns at slow; setup 1.857 to 1.897 ns, hold 0.261 to 0.298 ns at fast | M |
 | lane data-bit spread | 0.6 ns at both corners | 0.318 to 0.412 ns slow, 0.307 to 0.336 ns fast on the gate's arcs (met); 0.967 to 1.131 ns slow on the timer's worst arcs (not judged) | M |
-| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.713 ns / 3.435 ns slow (skew missed, insertion met), 0.394 ns / 1.589 ns fast, final layout | M |
+| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.459 ns / 3.318 ns slow, 0.284 ns / 1.504 ns fast, final layout (met); M, before the skew stage: 0.713 ns / 3.435 ns | N |
 | lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.059 to 0.087 ns / 0.989 ns at slow | M |
 | clock pin slew | 150 ps at typical | 104.7 ps (met); F: 206.1 ps | M |
 | slew and capacitance limits | the library's and the SDC's | met on every core pin; the five board-facing pad pins are held to their tables' range | M |
@@ -53,7 +59,7 @@ limits and hold on the extracted routes (runs X19 to X23, G, H, I, K, M). See
 | lane pin to lag-0 accumulator | at most 20 core cycles, equal on all channels | 17.2 to 18.1, equal | bench `latency` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30) by the design's own bench, 93.3% (28 of 30) with the extra bench, 100% in control | M |
 | coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | M |
-| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.50% routed (misses the own check's 3-point tolerance) | M |
+| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.51% routed, missing the own check's 3-point tolerance after three attempts (X29 to X31) | N |
 | DRC | clean | 3 of 3 items pass with the metal fill, 0 violations; the kit's extra rule sets not run | M |
 | LVS | clean | 26 of 26 items pass | M |
 | antenna | clean | pass (0 nets) | M |
@@ -66,9 +72,13 @@ Every figure marked M comes from run M's `make signoff` (8 threads, clean
 clone of commit `efca604`, `build/` linked to an empty cache folder); the
 bench figures come from its sign-off's bench check. Run K, from which M
 differs only in taking no stage from another build, gave the same figures.
+Figures marked N come from run N (the skew stage and sign-off of commit
+`437acf3` on M's stages); the lane clocks, lane windows, clock pin slew,
+slew and capacitance limits and the other rows marked M read the same in
+N (`runs/signoff/n_report.txt`, `n_lane_report.txt`).
 The run table and the records of each run are in
 [runs/](runs/README.rst), and the verdicts and report excerpts of R5, R6,
-D2, F, X23, K and M are in `runs/signoff/`.
+D2, F, X23, K, M and N are in `runs/signoff/`.
 
 ## RTL freeze and outline
 
@@ -135,18 +145,21 @@ about 5 min, and the sign-off run with the own checks about 53 min
 Release 1.0 is recorded and is **not signed off**. Its build was run D's
 (route stage D2 at commit `15d8f6e`): SIGNOFF FAIL, and `--release` SIGNOFF
 FAIL (`runs/signoff/d2_report.txt`, `d2_release.txt`). The current design's
-last build is run M's, at commit `efca604`, whose rtl/ is that of the
-release and whose flow/ and constraints/ carry the fixes since:
+last builds are run M's, at commit `efca604`, and run N's, which adds the
+clock skew stage at commit `437acf3` on M's stages; their rtl/ is that of
+the release and their flow/ and constraints/ carry the fixes since:
 
-* `make signoff` (M): SIGNOFF PASS, 29 checks pass. Own checks: views,
-  tm2_spacing, scan_shift, xstate_synth and xstate_final pass; clock_report
-  (core_clk skew) and utilization fail (`runs/signoff/m_checks.txt`).
-* `signoff run signoff/xcorr_chip.toml --release` on the same build:
-  SIGNOFF PASS, 30 checks pass (`runs/signoff/m_release.txt`).
-* Figures: the table above; the reports are in `runs/signoff/` (M).
+* `make signoff` (N): SIGNOFF PASS, 29 checks pass. Own checks: views,
+  clock_report, tm2_spacing, scan_shift, xstate_synth and xstate_final
+  pass; utilization fails, a listed miss (`runs/signoff/n_checks.txt`).
+* `make signoff` (M, before the skew stage): SIGNOFF PASS, 29 checks;
+  `signoff run signoff/xcorr_chip.toml --release` on the same build:
+  SIGNOFF PASS, 30 checks (`runs/signoff/m_release.txt`); clock_report and
+  utilization failed.
+* Figures: the table above; the reports are in `runs/signoff/` (M, N).
 
-No new release is recorded from M, since two own checks fail (open items
-below).
+No new release is recorded: the utilization check fails, and N is not a
+build from an empty folder.
 
 ## Open items
 
@@ -154,36 +167,28 @@ below).
   repair rounds (run I: 4,780 of 7,709 changed nets unrouted, -0.308 ns,
   the antenna round stalled) than from the saved database (5,272, +0.120 ns,
   clean); the two-stage ECO avoids this but its cause was not read.
-* `core_clk` skew 0.713 ns at slow on M's, K's and X23's final layouts
-  (target 0.6 ns; insertion 3.435 ns, met; F: 0.800 and 3.615 ns), a listed
-  miss in `signoff/pending`. All of the spread lies within the main register
-  tree: the latest sinks sit behind branch buffers (buf_8) driving 0.33 pF
-  (`clkbuf_7_48_0`, whose leaves' inputs come 0.19 ns after its output) and
-  on pair p23's gated tree, the earliest under two of the four quadrant
-  buffers (`clkbuf_2_2_0`, `clkbuf_2_3_0`). The
-  clock nets are routed first, globally and in detail, which removed the
-  global router's detours (X6 to X9), but the signal wires routed beside
-  them at minimum spacing add 0.3 to 0.7 ns (F: 0.519 ns and 2.988 ns on
-  the clock wires alone). Three spacing-rule attempts did not route: every
-  clock net (D1, GRT-0273; X10, the first detailed pass three times slower
-  with twice the violations) and the 908 trunk nets only (X12, GRT-0232).
-  Four versions of a skew step in the ECO's mending rounds, which sizes up
-  buffers above late subtrees and puts buffers ahead of early ones on the
-  extracted arrivals, ran from K's final layout (X24 to X27 in
-  `runs/closure.rst`): 0.634 ns after three rounds, then 0.634, 0.616 and
-  0.630 ns after one round, and no convergence under 0.6 ns (the second
-  rounds of X26 and X27 read 0.653 and 0.648 ns: a buffer ahead of a branch
-  buffer delays 0.10 to 0.18 ns, far more than ahead of a leaf). The step is kept on the branch
-  `skew-mending`, not in the flow that M signed off.
-* Routed utilization 57.50% (M, K) against the own check's 52% +/- 3. The
-  scan netlist fills 52.77% of the fixed outline; timing-driven
-  placement's fanout repair (the library's limit of 8) and other placement
-  repair add 1.65 points, the clock trees 1.55, hold repair 0.57 and the
-  ECO's long-wire buffers 0.72 (`runs/closure.rst`, "Utilization by stage",
-  from `scripts/utilization_classes.py`). No attempt to lower it has been
-  run; the steps that could give some back do not reach 55%.
-* Hold at fast is met by 0.020 ns at M's sign-off, after the mending
-  round's five delay cells; the margin is thin.
+* `core_clk` skew: met by the clock skew stage (0.459 ns at slow in N,
+  from 0.713 ns on M's final layout; X28 and N in `runs/closure.rst`). The
+  stage has run once, on M's layout, and one round sufficed; how it
+  behaves over several rounds, where a round that does not lower the
+  spread ends them, has not been seen. The sign-off command's own
+  `clock_skew_ns` figure, which is not one of the locked bars, reads
+  0.861 ns on N (0.990 on M); what it measures was not read. The project's
+  clock report measures what the specification states: the spread of late
+  arrivals at slow over every register and SRAM clock pin. The earlier skew
+  step inside the ECO's mending rounds (X24 to X27) stays on the branch
+  `skew-mending` and is superseded.
+* Routed utilization 57.51% (N; M and K 57.50%) against the own check's
+  52% +/- 3, a listed miss after three attempts. The scan netlist fills
+  52.77% of the fixed outline; placement repair (mostly buffers for the
+  library's fanout limit of 8) adds 1.65 points, the clock trees 1.55, hold
+  repair 0.57 and the ECO's long-wire buffers 0.72 (`runs/closure.rst`,
+  "Utilization by stage", from `scripts/utilization_classes.py`). Placement
+  without the timing-driven repair's buffers (X29) added 0.21 points,
+  `sg13g2_buf_4` for the long-wire buffers (X30) gave back 0.28 points
+  before routing, and area recovery at placement (X31) 0.10 points.
+* Hold at fast is met by 0.030 ns at N's sign-off (0.020 ns at M's); the
+  margin is thin.
 * The own ECO stage repairs hold in the functional session with `scan_en`
   free; the shift mode's other hold checks are timed only at sign-off,
   because the multi-mode timer here crashed on a shift-mode path.
