@@ -497,22 +497,27 @@ time and 0.05 ns. Both must be positive at both corners, although pad delay roug
 doubles from fast to slow, so the offset is held small by matched delays, and
 every bit of a lane must have nearly the same offset: the window that the lane
 keeps is 3.15 ns less the setup and hold times and the spread of the offsets
-over its nine bits. The last routed and extracted figures are those of run
-R6, which predates the changes after RTL freeze, the equal capture delays and
-the spread measured on the gate's arcs. Run C's clock tree stage gives the
-newer figures beside them:
+over its nine bits. The table gives the routed and extracted figures of run
+N's final layout (the clock skew stage on run M's layout, commit
+``437acf3``), and beside them those of run R6, which predates the changes
+after RTL freeze, the equal capture delays and the spread measured on the
+gate's arcs, and of run C's clock tree stage:
 
 ==================================  ===============================  ===============================
 figure                              slow                             fast
 ==================================  ===============================  ===============================
-``core_clk`` skew, insertion        0.924, 3.281 (R6);               0.465, 1.507 (R6)
+``core_clk`` skew, insertion        0.459, 3.318 (N);                0.284, 1.504 (N);
+                                    0.924, 3.281 (R6);               0.465, 1.507 (R6)
                                     0.294, 3.466 (C, tree)
-lane clock skew, insertion          0.119, 0.970 (R6);               0.047, 0.408 (R6)
-(worst lane)                        0.124, 1.088 (C, tree)
-lane setup slack (worst lane)       0.459 (R6); 0.428 (C, tree)      1.873 (R6); 1.871 (C, tree)
-lane hold slack (worst lane)        0.194 (R6); 0.599 (C, tree)      0.055 (R6); 0.236 (C, tree)
-lane data-bit spread (worst lane),  0.873 (R6); 0.430 (C, tree)      0.552 (R6); 0.343 (C, tree)
-on the gate's arcs
+lane clock skew, insertion          0.087, 0.989 (N);                0.033, 0.406 (N);
+(worst lane)                        0.119, 0.970 (R6);               0.047, 0.408 (R6)
+                                    0.124, 1.088 (C, tree)
+lane setup slack (worst lane)       0.414 (N); 0.459 (R6);           1.857 (N); 1.873 (R6);
+                                    0.428 (C, tree)                  1.871 (C, tree)
+lane hold slack (worst lane)        0.635 (N); 0.194 (R6);           0.261 (N); 0.055 (R6);
+                                    0.599 (C, tree)                  0.236 (C, tree)
+lane data-bit spread (worst lane),  0.412 (N); 0.873 (R6);           0.336 (N); 0.552 (R6);
+on the gate's arcs                  0.430 (C, tree)                  0.343 (C, tree)
 ==================================  ===============================  ===============================
 
 Resets

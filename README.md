@@ -11,7 +11,7 @@ pair's channel means at each frame end, and are read over SPI. The chip is
 hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 54,500
 cells in its scan netlist (outline check of the current RTL).
 
-![Routed and filled layout of run M (make picture's script on its final GDS)](runs/signoff/layout.png)
+![Routed and filled layout of run N (make picture's script on its final GDS)](runs/signoff/layout.png)
 
 **Status: SIGNOFF PASS from the sign-off command; the own utilization check
 fails (a listed miss).** Run N (`make views` and `make signoff` on 8 threads
