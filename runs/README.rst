@@ -229,9 +229,9 @@ Records
   ``signoff/d2_release.txt``, ``signoff/d2_lane_report.txt``: run D's sign-off
   (route stage D2), its own checks, the ``--release`` run on the same build,
   and its clock and lane report.
-* ``signoff/layout.png``: run M's final GDS, drawn by ``scripts/gds_picture.py``
-  (the ``make picture`` command's script and arguments) at 1,000 pixels; the
-  picture of K's GDS was the same file byte for byte.
+* ``signoff/layout.png``: run N's final GDS, drawn by ``make picture``
+  (``scripts/gds_picture.py``) at 1,000 pixels; the pictures of K's and M's
+  GDS were one file byte for byte.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
   lines, figures and own checks, and its clock and lane report.
 * ``signoff/k_report.txt``, ``signoff/k_release.txt``, ``signoff/k_checks.txt``,
@@ -240,8 +240,11 @@ Records
 * ``signoff/m_report.txt``, ``signoff/m_release.txt``, ``signoff/m_checks.txt``,
   ``signoff/m_lane_report.txt``: run M's sign-off, the ``--release`` run on
   the same build, its own checks and its clock and lane report.
-* ``signoff.csv``: the figures that K's sign-off run recorded; M's
-  ``--record`` wrote the same file.
+* ``signoff/n_report.txt``, ``signoff/n_checks.txt``,
+  ``signoff/n_lane_report.txt``: run N's sign-off, its own checks and its
+  clock and lane report.
+* ``signoff.csv``: the figures that N's sign-off run recorded (K's and M's
+  ``--record`` wrote the file before, with the ECO's layout).
 * ``views.rst``: V1, the hand-off views written and read back from R6's
   layout, with the read-back failing on bad views, and F1, the floorplan
   check on R6's databases.
