@@ -119,14 +119,16 @@ repository.
 
 `make ci` (through `.ci/run`) from a clean clone with an empty `HOME` took
 987 s at commit `6e27baa`, 1,300 s at commit `4e85b92` (beside an
-8-thread ECO run), 882 s at commit `ddfeaea` and 958 s at commit
-`0de0aec`, against an aim of 20 minutes. `build/` holds every result
+8-thread ECO run), 882 s at commit `ddfeaea`, 958 s at commit `0de0aec` and
+1,030 s at commit `74f6934` (beside an 8-thread build), against an aim of
+20 minutes. `build/` holds every result
 and can be a link to a cache folder. Each stage
 reruns only when the content of its inputs changes. From a clean checkout on
 8 threads, run M's stages took: synthesis 61 s, placement 10 min, clock tree
 8 min, routing 38 min, the ECO's two stages 27 and 122 min, fill and views
 about 5 min, and the sign-off run with the own checks about 53 min
-(16,014 s in all, beside 4-thread runs).
+(16,014 s in all, beside 4-thread runs). The clock skew stage, which M did
+not have, took 26 min in run N (one round).
 
 ## Documents
 
