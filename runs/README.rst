@@ -177,10 +177,13 @@ X31     area recovery at placement: 0.10 points     place          -0.869    —
 N       skew stage of ``437acf3`` on M's stages,    sign-off       +0.235    —          +0.030     —         0      57.51%
         one round: core_clk 0.459 ns; SIGNOFF
         PASS, own utilization check fails
+X32     second skew round from N, window 0.35 ns:   routed         +0.235    —          +0.031     —         —      —
+        0.619 ns (a sized tail came 0.36 ns
+        early); not kept by the stage's rule
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X31, A1, A2, C, D1, D2, F, G, H, I, J, K, M and N are recorded in ``closure.rst`` and E9 in
+X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M and N are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all

@@ -171,9 +171,11 @@ build from an empty folder.
   clean); the two-stage ECO avoids this but its cause was not read.
 * `core_clk` skew: met by the clock skew stage (0.459 ns at slow in N,
   from 0.713 ns on M's final layout; X28 and N in `runs/closure.rst`). The
-  stage has run once, on M's layout, and one round sufficed; how it
-  behaves over several rounds, where a round that does not lower the
-  spread ends them, has not been seen. The sign-off command's own
+  stage has run once in the flow, on M's layout, and one round sufficed.
+  A second round by hand with a narrower window (X32) read 0.619 ns, since
+  sizing up a whole tail brought its gate's registers 0.36 ns earlier than
+  the timer had it; the stage would not keep such a round, but rounds after
+  the first are not sure to gain. The sign-off command's own
   `clock_skew_ns` figure, which is not one of the locked bars, reads
   0.861 ns on N (0.990 on M); what it measures was not read. The project's
   clock report measures what the specification states: the spread of late
