@@ -180,10 +180,14 @@ N       skew stage of ``437acf3`` on M's stages,    sign-off       +0.235    —
 X32     second skew round from N, window 0.35 ns:   routed         +0.235    —          +0.031     —         —      —
         0.619 ns (a sized tail came 0.36 ns
         early); not kept by the stage's rule
+Q       ``make signoff`` at ``437acf3`` from an     sign-off       +0.235    —          +0.030     —         0      —
+        empty folder: M's and N's figures; every
+        check up to DRC passed, stopped in LVS
+        at landing (no verdict)
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M and N are recorded in ``closure.rst`` and E9 in
+X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N and Q are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
@@ -246,6 +250,9 @@ Records
 * ``signoff/n_report.txt``, ``signoff/n_checks.txt``,
   ``signoff/n_lane_report.txt``: run N's sign-off, its own checks and its
   clock and lane report.
+* ``signoff/q_lane_report.txt``, ``signoff/q_worst_paths.txt``: run Q's
+  clock and lane report and the worst setup path at slow and hold path at
+  fast of its sign-off's timing reports (all N's; Q stopped in LVS).
 * ``signoff.csv``: the figures that N's sign-off run recorded (K's and M's
   ``--record`` wrote the file before, with the ECO's layout).
 * ``views.rst``: V1, the hand-off views written and read back from R6's

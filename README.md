@@ -28,8 +28,10 @@ spacing, scan shift and both four-state checks pass; routed utilization is
 attempts have missed (listed in `signoff/pending`), so `make signoff` ends
 with "not signed off". Run M (`make signoff` from an empty folder at commit
 `efca604`, before the skew stage) gave SIGNOFF PASS and `--release` SIGNOFF
-PASS with `core_clk` skew at 0.713 ns. A `make signoff` of the skew stage's
-commit from an empty folder (run Q) is recorded below where it has finished.
+PASS with `core_clk` skew at 0.713 ns. Run Q, `make signoff` of the skew
+stage's commit from an empty folder, gave M's and N's figures at every
+stage and passed every sign-off check up to DRC, but was stopped in LVS
+when the work landed, so it has no verdict on record (`runs/closure.rst`).
 
 The fixes since run F (SIGNOFF OPEN: setup -0.650 ns, slew and capacitance
 limits, clock pin slew) are in `runs/closure.rst`: frame control's and the
