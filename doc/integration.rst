@@ -349,21 +349,18 @@ the views:
 Open items
 ----------
 
-Run N (``make views`` and ``make signoff`` on 8 threads in a clean clone
-of commit ``437acf3``, on a copy of run M's build folder, so that its
-stages up to the ECO are those of run M, a build of ``efca604`` from an
-empty folder) is the last sign-off of the design: SIGNOFF PASS from the
-sign-off command, with the project's utilization check failing. Run M
-before it gave SIGNOFF PASS and ``--release`` SIGNOFF PASS, with the clock
-report failing on ``core_clk`` skew. ``runs/closure.rst`` gives the stages
-and ``runs/signoff/`` the reports.
+Run Q (``make signoff`` on 8 threads in a clean clone of commit
+``437acf3``, with ``build/`` linked to an empty cache folder) is the last
+sign-off of the design: SIGNOFF PASS from the sign-off command and from its
+``--release`` run, with the project's utilization check failing (a listed
+miss). Run N, the same flow on run M's stages, gave the same figures.
+``runs/closure.rst`` gives the stages and ``runs/signoff/`` the reports.
 
 =====================================  ==========================================
-item                                   state (run N)
+item                                   state (run Q)
 =====================================  ==========================================
 sign-off verdict                       SIGNOFF PASS (29 checks); ``--release``
-                                       not run on N (M: SIGNOFF PASS, 30
-                                       checks)
+                                       SIGNOFF PASS (30 checks)
 setup, functional, slow corner         +0.235 ns (met)
 hold and removal, both modes           met at every corner, +0.030 ns at fast
                                        (removal at the core-domain reset

@@ -180,10 +180,10 @@ N       skew stage of ``437acf3`` on M's stages,    sign-off       +0.235    —
 X32     second skew round from N, window 0.35 ns:   routed         +0.235    —          +0.031     —         —      —
         0.619 ns (a sized tail came 0.36 ns
         early); not kept by the stage's rule
-Q       ``make signoff`` at ``437acf3`` from an     sign-off       +0.235    —          +0.030     —         0      —
-        empty folder: M's and N's figures; every
-        check up to DRC passed, stopped in LVS
-        at landing (no verdict)
+Q       ``make signoff`` at ``437acf3`` from an     sign-off       +0.235    —          +0.030     —         0      57.51%
+        empty folder: M's and N's figures; SIGNOFF
+        PASS, --release PASS, own utilization
+        check fails (listed)
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
@@ -236,7 +236,7 @@ Records
   ``signoff/d2_release.txt``, ``signoff/d2_lane_report.txt``: run D's sign-off
   (route stage D2), its own checks, the ``--release`` run on the same build,
   and its clock and lane report.
-* ``signoff/layout.png``: run N's final GDS, drawn by ``make picture``
+* ``signoff/layout.png``: run Q's final GDS (N's drew the same file), drawn by ``make picture``
   (``scripts/gds_picture.py``) at 1,000 pixels; the pictures of K's and M's
   GDS were one file byte for byte.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
@@ -250,10 +250,13 @@ Records
 * ``signoff/n_report.txt``, ``signoff/n_checks.txt``,
   ``signoff/n_lane_report.txt``: run N's sign-off, its own checks and its
   clock and lane report.
-* ``signoff/q_lane_report.txt``, ``signoff/q_worst_paths.txt``: run Q's
-  clock and lane report and the worst setup path at slow and hold path at
-  fast of its sign-off's timing reports (all N's; Q stopped in LVS).
-* ``signoff.csv``: the figures that N's sign-off run recorded (K's and M's
+* ``signoff/q_report.txt``, ``signoff/q_release.txt``, ``signoff/q_checks.txt``,
+  ``signoff/q_lane_report.txt``: run Q's sign-off, the ``--release`` run on
+  the same build, its own checks and its clock and lane report.
+* ``signoff/q_worst_paths.txt``: the worst setup path at slow and the worst
+  hold path at fast of Q's sign-off (N's are the same).
+* ``signoff.csv``: the figures that N's sign-off run recorded (Q's ``--record``
+  wrote the same file) (K's and M's
   ``--record`` wrote the file before, with the ECO's layout).
 * ``views.rst``: V1, the hand-off views written and read back from R6's
   layout, with the read-back failing on bad views, and F1, the floorplan

@@ -11,27 +11,24 @@ pair's channel means at each frame end, and are read over SPI. The chip is
 hardened flat as `xcorr_chip`, with its pad ring, ten SRAMs and about 54,500
 cells in its scan netlist (outline check of the current RTL).
 
-![Routed and filled layout of run N (make picture's script on its final GDS)](runs/signoff/layout.png)
+![Routed and filled layout of run Q (make picture's script on its final GDS)](runs/signoff/layout.png)
 
 **Status: SIGNOFF PASS from the sign-off command; the own utilization check
-fails (a listed miss).** Run N (`make views` and `make signoff` on 8 threads
-in a clean clone of commit `437acf3`, which adds the clock skew stage, on a
-copy of run M's build folder, so that the stages up to the ECO are M's and
-the skew stage, fill, views and sign-off ran anew): `signoff run --record`
+fails (a listed miss).** Run Q (`make signoff` on 8 threads in a clean clone
+of commit `437acf3`, which adds the clock skew stage, with `build/` linked to
+an empty cache folder, so that every stage ran in it): `signoff run --record`
 SIGNOFF PASS, 29 checks pass (setup +0.235 ns at slow, hold +0.030 ns at
 fast in both modes, clock pin slew 104.7 ps at typical, every core pin
 within its slew and capacitance limits, DRC 3 of 3, LVS 26 of 26, antenna
-0) (`runs/signoff/n_report.txt`). Of the own checks, views, the clock and
-lane report (`core_clk` skew 0.459 ns and insertion 3.318 ns at slow), TM2.bR
-spacing, scan shift and both four-state checks pass; routed utilization is
-57.51% against 52% +/- 3 (`runs/signoff/n_checks.txt`), a target that three
-attempts have missed (listed in `signoff/pending`), so `make signoff` ends
-with "not signed off". Run M (`make signoff` from an empty folder at commit
-`efca604`, before the skew stage) gave SIGNOFF PASS and `--release` SIGNOFF
-PASS with `core_clk` skew at 0.713 ns. Run Q, `make signoff` of the skew
-stage's commit from an empty folder, gave M's and N's figures at every
-stage and passed every sign-off check up to DRC, but was stopped in LVS
-when the work landed, so it has no verdict on record (`runs/closure.rst`).
+0), and `signoff run --release` on the same build SIGNOFF PASS
+(`runs/signoff/q_report.txt`, `q_release.txt`). Of the own checks, views,
+the clock and lane report (`core_clk` skew 0.459 ns and insertion 3.318 ns
+at slow), TM2.bR spacing, scan shift and both four-state checks pass;
+routed utilization is 57.51% against 52% +/- 3 (`runs/signoff/q_checks.txt`),
+a target that three attempts have missed (listed in `signoff/pending`), so
+`make signoff` ends with "not signed off". Every stage of Q gave the
+figures of runs M (up to the ECO) and N (the skew stage on M's layout) to
+the picosecond. Later commits change records only.
 
 The fixes since run F (SIGNOFF OPEN: setup -0.650 ns, slew and capacitance
 limits, clock pin slew) are in `runs/closure.rst`: frame control's and the
@@ -48,11 +45,11 @@ extracted routes in rounds that are kept only when they lower the spread
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup +0.235 ns at slow, routed and extracted (met); F: -0.650 ns | N |
-| hold, both corners | 0 ns or more | +0.030 ns at fast (met), both modes; removal met in both modes; M: +0.020 ns | N |
+| core clock | 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C | setup +0.235 ns at slow, routed and extracted (met); F: -0.650 ns | Q |
+| hold, both corners | 0 ns or more | +0.030 ns at fast (met), both modes; removal met in both modes; M: +0.020 ns | Q |
 | lane clocks | 10 ns, positive window at both corners | setup 0.414 to 0.529 ns, hold 0.635 to 0.747 ns at slow; setup 1.857 to 1.897 ns, hold 0.261 to 0.298 ns at fast | M |
 | lane data-bit spread | 0.6 ns at both corners | 0.318 to 0.412 ns slow, 0.307 to 0.336 ns fast on the gate's arcs (met); 0.967 to 1.131 ns slow on the timer's worst arcs (not judged) | M |
-| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.459 ns / 3.318 ns slow, 0.284 ns / 1.504 ns fast, final layout (met); M, before the skew stage: 0.713 ns / 3.435 ns | N |
+| core clock skew and insertion | 0.6 ns / 3.5 ns | 0.459 ns / 3.318 ns slow, 0.284 ns / 1.504 ns fast, final layout (met); M, before the skew stage: 0.713 ns / 3.435 ns | Q |
 | lane clock skew and insertion | 0.5 ns / 3.5 ns | 0.059 to 0.087 ns / 0.989 ns at slow | M |
 | clock pin slew | 150 ps at typical | 104.7 ps (met); F: 206.1 ps | M |
 | slew and capacitance limits | the library's and the SDC's | met on every core pin; the five board-facing pad pins are held to their tables' range | M |
@@ -61,7 +58,7 @@ extracted routes in rounds that are kept only when they lower the spread
 | lane pin to lag-0 accumulator | at most 20 core cycles, equal on all channels | 17.2 to 18.1, equal | bench `latency` |
 | mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30) by the design's own bench, 93.3% (28 of 30) with the extra bench, 100% in control | M |
 | coverage | 90% of lines and branches | 100%, 100% (3 points excluded with reasons) | M |
-| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.51% routed, missing the own check's 3-point tolerance after three attempts (X29 to X31) | N |
+| core utilization | 52% at the frozen outline | 52.76% of the scan netlist (outline check); 57.51% routed, missing the own check's 3-point tolerance after three attempts (X29 to X31) | Q |
 | DRC | clean | 3 of 3 items pass with the metal fill, 0 violations; the kit's extra rule sets not run | M |
 | LVS | clean | 26 of 26 items pass | M |
 | antenna | clean | pass (0 nets) | M |
@@ -74,13 +71,14 @@ Every figure marked M comes from run M's `make signoff` (8 threads, clean
 clone of commit `efca604`, `build/` linked to an empty cache folder); the
 bench figures come from its sign-off's bench check. Run K, from which M
 differs only in taking no stage from another build, gave the same figures.
-Figures marked N come from run N (the skew stage and sign-off of commit
-`437acf3` on M's stages); the lane clocks, lane windows, clock pin slew,
-slew and capacitance limits and the other rows marked M read the same in
-N (`runs/signoff/n_report.txt`, `n_lane_report.txt`).
+Figures marked Q come from run Q's `make signoff` (8 threads, clean clone
+of commit `437acf3`, `build/` linked to an empty cache folder), which has
+the clock skew stage; run N (the same stage and sign-off on M's stages)
+gave the same figures, and the rows marked M read the same in Q
+(`runs/signoff/q_report.txt`, `q_lane_report.txt`).
 The run table and the records of each run are in
 [runs/](runs/README.rst), and the verdicts and report excerpts of R5, R6,
-D2, F, X23, K, M and N are in `runs/signoff/`.
+D2, F, X23, K, M, N and Q are in `runs/signoff/`.
 
 ## RTL freeze and outline
 
@@ -149,21 +147,20 @@ not have, took 26 min in run N (one round).
 Release 1.0 is recorded and is **not signed off**. Its build was run D's
 (route stage D2 at commit `15d8f6e`): SIGNOFF FAIL, and `--release` SIGNOFF
 FAIL (`runs/signoff/d2_report.txt`, `d2_release.txt`). The current design's
-last builds are run M's, at commit `efca604`, and run N's, which adds the
-clock skew stage at commit `437acf3` on M's stages; their rtl/ is that of
-the release and their flow/ and constraints/ carry the fixes since:
+last build is run Q's, at commit `437acf3`, whose rtl/ is that of the
+release and whose flow/ and constraints/ carry the fixes since, the clock
+skew stage among them:
 
-* `make signoff` (N): SIGNOFF PASS, 29 checks pass. Own checks: views,
+* `make signoff` (Q): SIGNOFF PASS, 29 checks pass. Own checks: views,
   clock_report, tm2_spacing, scan_shift, xstate_synth and xstate_final
-  pass; utilization fails, a listed miss (`runs/signoff/n_checks.txt`).
-* `make signoff` (M, before the skew stage): SIGNOFF PASS, 29 checks;
-  `signoff run signoff/xcorr_chip.toml --release` on the same build:
-  SIGNOFF PASS, 30 checks (`runs/signoff/m_release.txt`); clock_report and
-  utilization failed.
-* Figures: the table above; the reports are in `runs/signoff/` (M, N).
+  pass; utilization fails, a listed miss (`runs/signoff/q_checks.txt`).
+* `signoff run signoff/xcorr_chip.toml --release` on the same build:
+  SIGNOFF PASS (`runs/signoff/q_release.txt`).
+* Figures: the table above; the reports are in `runs/signoff/` (Q; M
+  before the skew stage, N the skew stage on M's stages).
 
-No new release is recorded: the utilization check fails, and N is not a
-build from an empty folder.
+No new release is recorded from Q: the design is not signed off while the
+utilization check fails.
 
 ## Open items
 
@@ -171,7 +168,7 @@ build from an empty folder.
   repair rounds (run I: 4,780 of 7,709 changed nets unrouted, -0.308 ns,
   the antenna round stalled) than from the saved database (5,272, +0.120 ns,
   clean); the two-stage ECO avoids this but its cause was not read.
-* `core_clk` skew: met by the clock skew stage (0.459 ns at slow in N,
+* `core_clk` skew: met by the clock skew stage (0.459 ns at slow in Q and N,
   from 0.713 ns on M's final layout; X28 and N in `runs/closure.rst`). The
   stage has run once in the flow, on M's layout, and one round sufficed.
   A second round by hand with a narrower window (X32) read 0.619 ns, since
@@ -184,7 +181,7 @@ build from an empty folder.
   arrivals at slow over every register and SRAM clock pin. The earlier skew
   step inside the ECO's mending rounds (X24 to X27) stays on the branch
   `skew-mending` and is superseded.
-* Routed utilization 57.51% (N; M and K 57.50%) against the own check's
+* Routed utilization 57.51% (Q and N; M and K 57.50%) against the own check's
   52% +/- 3, a listed miss after three attempts. The scan netlist fills
   52.77% of the fixed outline; placement repair (mostly buffers for the
   library's fanout limit of 8) adds 1.65 points, the clock trees 1.55, hold
@@ -193,7 +190,7 @@ build from an empty folder.
   without the timing-driven repair's buffers (X29) added 0.21 points,
   `sg13g2_buf_4` for the long-wire buffers (X30) gave back 0.28 points
   before routing, and area recovery at placement (X31) 0.10 points.
-* Hold at fast is met by 0.030 ns at N's sign-off (0.020 ns at M's); the
+* Hold at fast is met by 0.030 ns at Q's sign-off (0.020 ns at M's); the
   margin is thin.
 * The own ECO stage repairs hold in the functional session with `scan_en`
   free; the shift mode's other hold checks are timed only at sign-off,
