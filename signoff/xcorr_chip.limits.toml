@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 33,000 cells; this ceiling is twice that
+# The requirements estimate about 33,000 cells, and this ceiling is twice that
 cells = 66000
 
 [[corner]]
