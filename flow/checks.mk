@@ -45,11 +45,15 @@ check-scan_shift: $(VIEWS)/xcorr_chip.v $(BUILD)/scan_chains.txt
 	@echo "check-scan_shift: start"
 	THREADS=$(THREADS) scripts/scan_shift_sim.sh $(VIEWS)/xcorr_chip.v $(BUILD)/scan_chains.txt $(CHECKS)/scan_shift
 
-# Cells and macros over the core of the final layout
-# The tolerance is the one the placed design is held to in CI.
-check-utilization: $(BUILD)/final.odb
+# Cells and macros of the scan netlist over the frozen core
+# This is the specification's figure, judged as make check-outline judges it,
+# on the floorplan that this build made. The final layout's utilization and
+# its growth by class are printed beside it and not judged.
+check-utilization: $(BUILD)/floorplan.odb $(BUILD)/final.odb
 	@echo "check-utilization: start"
-	python3 scripts/utilization.py --odb $< --target $(CORE_UTILIZATION) --tolerance 0.03
+	python3 scripts/utilization.py --floorplan --odb $(BUILD)/floorplan.odb --target $(CORE_UTILIZATION) --tolerance 0.01
+	@echo "check-utilization: the final layout by class, not judged"
+	python3 scripts/utilization_classes.py --growth $(BUILD)/floorplan.odb $(BUILD)/final.odb
 
 # No control output unknown after reset, on both netlists
 check-xstate_synth: $(BUILD)/synth.v

@@ -86,7 +86,10 @@ def measure(path):
 def main():
     parser = argparse.ArgumentParser(description="Split a layout's cell area by the step that made the cells.")
     parser.add_argument("odb", nargs="+")
+    parser.add_argument("--growth", action="store_true",
+                        help="also print each class's growth from the first database to the last")
     settings = parser.parse_args()
+    results = []
     for path in settings.odb:
         if not os.path.isfile(path):
             print(f"utilization_classes: no database at {path}")
@@ -101,6 +104,23 @@ def main():
               f"(cells {cells:.0f} um2, macros {data['macro_area']:.0f} um2, core {core:.0f} um2)")
         for key, (count, area) in sorted(data["classes"].items(), key=lambda item: -item[1][1]):
             print(f"  {key:28s} {count:7d} cells {area:10.0f} um2 {100 * area / core:6.2f} points")
+        results.append((path, data))
+
+    # Print the growth by class
+    if settings.growth and len(results) > 1:
+        (first_path, first), (last_path, last) = results[0], results[-1]
+        if abs(first["core_area"] - last["core_area"]) > 1e-3 * last["core_area"]:
+            print(f"utilization_classes: {first_path} and {last_path} have different cores")
+            return 1
+        core = last["core_area"]
+        keys = set(first["classes"]) | set(last["classes"])
+        growth = {key: (last["classes"].get(key, [0, 0.0])[0] - first["classes"].get(key, [0, 0.0])[0],
+                        last["classes"].get(key, [0, 0.0])[1] - first["classes"].get(key, [0, 0.0])[1])
+                  for key in keys}
+        total = sum(area for _, area in growth.values())
+        print(f"growth from {first_path} to {last_path}: {100 * total / core:+.2f} points")
+        for key, (count, area) in sorted(growth.items(), key=lambda item: -item[1][1]):
+            print(f"  {key:28s} {count:+7d} cells {area:+10.0f} um2 {100 * area / core:+6.2f} points")
     return 0
 
 
