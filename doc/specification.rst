@@ -638,6 +638,26 @@ static IR drop                      3% on each of VDD and VSS
 Every target holds at the slow and fast corners with 5% OCV, and setup and hold
 are met in both modes.
 
+The skew and insertion targets count the rising edge at the clock pins of the
+edge-triggered registers and, on ``core_clk``, of the SRAMs. The four scan
+lockup latches (``scan_lockup_*``, three on ``core_clk`` and one on
+``lane1_clk``) are not among them. Each stands where a scan chain passes from
+one clock to another, takes the last register of its own segment at ``D`` and
+drives only the scan input of the next segment's first register. In ``func``
+``scan_en`` is held low, so the latch's output reaches no register and it has
+no functional path. In ``shift`` its paths are timed by the shift mode's setup
+and hold checks at both corners, from the last register of its segment into the
+latch and from the latch into the next segment, with the latch's own clock
+arrivals. The latch passes its bit half a 40 ns cycle after the launching
+edge, so those checks hold with far more margin than the 0.6 ns of skew would
+give. A lockup latch is open while its clock is low, so the timer also times
+it from the falling edge. At the slow corner the falling edge reaches the
+latches 0.70 to 0.76 ns later than the rising edge on ``core_clk`` and 0.86 ns
+later on ``lane1_clk``, mostly because the clock input pad's fall delay
+exceeds its rise delay (run Q's final layout, 5% derate). That falling-edge
+arrival is the one that the sign-off's own ``clock_skew_ns`` takes. The clock
+report prints each latch's rising and falling arrivals on lines of their own.
+
 Size
 ----
 

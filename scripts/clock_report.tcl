@@ -74,6 +74,35 @@ if {[info exists ::env(CLOCK_REPORT_SCENE)]} {
     puts "clock_report: $mode $corner $clock: [dict size $arrivals] sinks, insertion [format %.3f $earliest] to [format %.3f $latest] ns"
   }
 
+  # Read the scan lockup latches apart
+  # They are level-sensitive, so the sink lists above leave them out. They are
+  # printed but not judged, for the reason given in the specification's
+  # section on clock targets.
+  set lockups 0
+  foreach clock [concat core_clk [lmap lane $lanes {set clock lane${lane}_clk}]] {
+    foreach pin [all_registers -clock [get_clocks $clock] -level_sensitive -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match scan_lockup_* $name]} {
+        error "clock_report: level-sensitive sink $name is not a scan lockup latch"
+      }
+      # Count the fall from the clock's falling edge at its pin
+      set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+      set rise [get_property $pin arrival_max_rise]
+      set fall [expr {[get_property $pin arrival_max_fall] - $half_period}]
+      foreach arrival [list $rise $fall] {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+          error "clock_report: $clock reaches $name with no arrival ($arrival)"
+        }
+      }
+      puts $results [join [list lockup $clock $name $rise $fall] \t]
+      puts "clock_report: $mode $corner lockup latch $name on $clock: rise [format %.3f $rise], fall [format %.3f $fall] ns"
+      incr lockups
+    }
+  }
+  if {$lockups == 0} {
+    error "clock_report: no scan lockup latch found"
+  }
+
   # Find the two inputs of the rise-only gates
   set direct_pins [get_pins *.u_delay.u_rise_only/A]
   set delayed_pins [get_pins *.u_delay.u_rise_only/B]
@@ -173,6 +202,7 @@ foreach mode $modes {
 set misses 0
 set clock_rows {}
 set lane_rows {}
+set lockup_rows {}
 proc judge {value limit} {
   global misses
   if {$value eq "NA"} { return "" }
@@ -202,15 +232,21 @@ foreach mode $modes {
     set file [open $path]
     set lines [split [string trim [read $file]] \n]
     close $file
-    if {[llength $lines] != 9} {
-      puts "clock_report: $path holds [llength $lines] lines, expected 9"
+    set measured [llength [lsearch -all -regexp $lines {^(clock|lane)\t}]]
+    if {$measured != 9} {
+      puts "clock_report: $path holds $measured clock and lane lines, expected 9"
+      puts "CLOCK REPORT FAIL"
+      exit 1
+    }
+    if {[llength [lsearch -all -regexp $lines {^lockup\t}]] == 0} {
+      puts "clock_report: $path holds no lockup latch line"
       puts "CLOCK REPORT FAIL"
       exit 1
     }
     foreach line $lines {
       set fields [split $line \t]
       set kind [lindex $fields 0]
-      if {![dict exists {clock 7 lane 8} $kind] || [dict get {clock 7 lane 8} $kind] != [llength $fields]} {
+      if {![dict exists {clock 7 lane 8 lockup 5} $kind] || [dict get {clock 7 lane 8 lockup 5} $kind] != [llength $fields]} {
         puts "clock_report: unparsed line in $path: $line"
         puts "CLOCK REPORT FAIL"
         exit 1
@@ -230,6 +266,10 @@ foreach mode $modes {
             $mode $corner $lane $earliest $latest $spread [judge $spread $spread_target] $timer_spread \
             [expr {$setup eq "NA" ? "NA" : [format %.3f $setup]}] [expr {$hold eq "NA" ? "NA" : [format %.3f $hold]}] \
             [expr {$window eq "NA" ? "NA" : [format %.3f $window]}] [string trim "[judge_slack $setup] [judge_slack $hold]"]]
+        }
+        lockup {
+          lassign $fields - clock latch rise fall
+          lappend lockup_rows [format "%-6s %-5s %-10s %9.3f %9.3f  %s" $mode $corner $clock $rise $fall $latch]
         }
       }
     }
@@ -254,6 +294,11 @@ puts $report "spread takes the worst arc of each gate for both edges and is not 
 puts $report [format "%-6s %-5s %4s %9s %9s %6s %-5s %6s %8s %8s %8s %-5s" \
   mode corner lane earliest latest spread "" timer setup hold window slack]
 puts $report [join $lane_rows \n]
+puts $report ""
+puts $report "Scan lockup latches (clock pin arrivals of the rising and the falling edge, each from that edge at the clock pin; not"
+puts $report "judged, since the skew and insertion targets cover the rising edge at register and SRAM clock pins)"
+puts $report [format "%-6s %-5s %-10s %9s %9s  %s" mode corner clock rise fall latch]
+puts $report [join $lockup_rows \n]
 close $report
 puts "clock_report: wrote $report_path"
 
