@@ -268,10 +268,16 @@ so.
        pad, the clock insertion and the output pad into 10 pF, against the
        interface's 40 ns after the falling ``spi_sclk``
      - medium
-     - Unproven. The constraints time the output as a three-cycle path against
-       a 4.0 ns board delay, which does not bound the time from the falling
-       ``spi_sclk``. The path was the same with the tristate pad
-     - open; the bench checks 40 ns on the RTL without pad delays
+     - Holds on the final layout, with 0.35 ns to spare. The constraints time
+       the output as a three-cycle path against a 4.0 ns board delay, which
+       does not bound the time from the falling ``spi_sclk``, so an own check
+       sums the input pad and wire, one period and the first stage's setup
+       time, two core cycles, the clock insertion and the output pad into
+       10 pF at the slow corner with OCV: 39.654 ns after ``spi_sclk`` falls
+       and 38.579 ns after ``spi_cs_n`` rises (run Q). About 3.5 ns of the
+       first figure is hold repair's delay cells on the ``spi_sclk`` input
+     - ``spi_timing`` check of ``make signoff``; the bench checks 40 ns on
+       the RTL without pad delays
    * - 29
      - A board that wires a shared MISO line straight to ``spi_miso`` fights
        the always-driven pad while another slave is selected

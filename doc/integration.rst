@@ -240,7 +240,9 @@ The SPI slave uses mode 0, at up to 10 MHz, and is oversampled in
 ``core_clk``. Its timing limits (clock high and low times, chip select setup
 and hold, data setup and hold, output valid) are given in the interface
 document's section *SPI*. At 10 MHz, ``spi_miso`` is valid at most 40 ns after
-the falling edge of ``spi_sclk``. The interface allows a clock low time of
+the falling edge of ``spi_sclk`` (39.654 ns on the final layout of run Q at
+the slow corner with OCV and 10 pF, from the ``spi_timing`` check of
+``make signoff``). The interface allows a clock low time of
 45 ns, which leaves 5 ns before the host samples it at the next rising edge
 for the board's delay and the host's setup time, so run the host's clock with
 a longer low time where the board is slow. ``spi_miso`` is driven at all times

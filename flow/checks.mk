@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := build/signoff/xcorr_chip
-CHECK_NAMES := views clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final
+CHECK_NAMES := views clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final spi_timing
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks signoff $(addprefix check-,$(CHECK_NAMES))
@@ -65,20 +65,53 @@ check-xstate_final: $(VIEWS)/xcorr_chip.v
 	scripts/xstate_check.sh $< $(CHECKS)/xstate_final
 
 # Build everything, then run the sign-off and the own checks
-# The sign-off run records its main figures in runs/signoff.csv, which is
-# committed after a run that moves them.
+# The own checks read only the build, so they run beside the sign-off and
+# print their log once it ends. The sign-off run records its main figures in
+# runs/signoff.csv, which is committed after a run that moves them.
 signoff:
 	@start=$$(date +%s); \
 	$(SUBMAKE) $(BUILD)/synth.v finish views || { echo "signoff: the build failed"; exit 1; }; \
-	echo "signoff: running the sign-off into $(SIGNOFF_OUT)"; \
 	mkdir -p $(LOGS); \
+	echo "signoff: running the own checks beside the sign-off, log in $(LOGS)/checks.log"; \
+	$(SUBMAKE) checks > $(LOGS)/checks.log 2>&1 & \
+	checks_job=$$!; \
+	echo "signoff: running the sign-off into $(SIGNOFF_OUT)"; \
 	signoff run signoff/xcorr_chip.toml --record --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log; \
 	signoff_status=$$?; \
 	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $(LOGS)/signoff.log | tail -1); \
-	$(SUBMAKE) checks; \
+	wait $$checks_job; \
 	checks_status=$$?; \
+	cat $(LOGS)/checks.log; \
 	echo "signoff: summary after $$(( $$(date +%s) - start )) s"; \
 	echo "  sign-off       $${verdict:-no verdict} (exit $$signoff_status, log in $(LOGS)/signoff.log)"; \
 	for name in $(CHECK_NAMES); do printf '  %-14s %s\n' $$name "$$(cat $(CHECKS)/$$name.verdict 2>/dev/null || echo 'not run')"; done; \
 	if [ "$$verdict" = "SIGNOFF PASS" ] && [ $$checks_status = 0 ]; then echo "signoff: signed off"; \
 	else echo "signoff: not signed off"; exit 1; fi
+
+# SPI output bounds at the pins on the final layout at slow
+check-spi_timing: $(BUILD)/final.odb $(VIEWS)/xcorr_chip_slow.spef scripts/spi_timing.tcl
+	@echo "check-spi_timing: start"
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/spi_timing.txt
+	ODB=$(BUILD)/final.odb SPEF=$(VIEWS)/xcorr_chip_slow.spef REPORT=$(CHECKS)/spi_timing.txt \
+	  timeout 1800 openroad -exit -no_init -threads 1 scripts/spi_timing.tcl
+	@grep -q '^SPI TIMING PASS' $(CHECKS)/spi_timing.txt
+
+# Run the kit's extra DRC rule sets on this build
+# They run flat on one thread and take hours on the full chip, so they stay
+# out of make signoff and run once on a release build. The configuration is
+# the chip's own with only the extra rules switched on and a longer
+# patience, made afresh from it so that nothing else can differ.
+EXTRA_DRC_PATIENCE := 16
+EXTRA_DRC_CONFIG := $(BUILD)/xcorr_chip_extra_drc.toml
+
+.PHONY: drc-extra
+$(EXTRA_DRC_CONFIG): signoff/xcorr_chip.toml FORCE
+	@mkdir -p $(@D)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = [0-9]*$$/patience = $(EXTRA_DRC_PATIENCE)/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); \
+	if [ "$$changed" != 2 ]; then echo "drc-extra: $$changed lines differ from $<, expected 2"; rm -f $@; exit 1; fi
+	signoff validate $@
+
+drc-extra: $(EXTRA_DRC_CONFIG)
+	signoff run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/xcorr_chip_extra_drc
