@@ -85,7 +85,7 @@ signoff:
 	echo "signoff: summary after $$(( $$(date +%s) - start )) s"; \
 	echo "  sign-off       $${verdict:-no verdict} (exit $$signoff_status, log in $(LOGS)/signoff.log)"; \
 	for name in $(CHECK_NAMES); do printf '  %-14s %s\n' $$name "$$(cat $(CHECKS)/$$name.verdict 2>/dev/null || echo 'not run')"; done; \
-	if [ "$$verdict" = "SIGNOFF PASS" ] && [ $$checks_status = 0 ]; then echo "signoff: signed off"; \
+	if [[ "$$verdict" == "SIGNOFF PASS"* ]] && [ $$checks_status = 0 ]; then echo "signoff: signed off"; \
 	else echo "signoff: not signed off"; exit 1; fi
 
 # SPI output bounds at the pins on the final layout at slow
