@@ -185,6 +185,13 @@ check                     what it measures                            target
                           the frozen core, on this build's floorplan
 ``xstate_check.sh``       no control output unknown after reset, on   no unknown
                           ``synth.v`` and on the final netlist
+``spi_timing.tcl``        ``spi_miso`` valid after the falling        40 ns each
+                          ``spi_sclk`` and low after the rising
+                          ``spi_cs_n``, from the pins, at slow with
+                          OCV and 10 pF
+``antenna_strict.py``     antenna ratios of the final GDS with a      ratio 220 (kit limit 200
+                          diode counted only where it joins the gate  may be passed up to it),
+                          at or below the layer                       via ratio 20
 ========================  ==========================================  ===========================
 
 ``read_views.py`` runs ``scripts/read_views.tcl`` in five sessions, two at a
@@ -251,6 +258,33 @@ the growth that placement repair, the clock trees, hold repair and the
 long-wire buffers add (4.74 points in run Q) could only be absorbed by a
 larger outline, which the freeze fixes. The closure record keeps three
 attempts to reduce it (runs X29 to X31).
+
+``spi_timing.tcl`` reads the final layout with the slow corner's SPEF from
+the views, the slow Liberty, ``func.sdc`` and 5% derates, and sets 10 pF on
+``spi_miso`` again. For each bound it sums five terms and prints each with the
+pins it was read at: the late path from the pin to the D pin of the first
+synchronizer stage, one core period plus that flop's setup time (the worst
+sampling phase), two core cycles from that stage to ``spi_miso_reg`` (counted
+from the RTL of ``spi_slave`` and ``sync_2ff``), the ``core_clk`` insertion at
+``spi_miso_reg``, and its clock-to-output through the pad into 10 pF. The sum
+counts the whole insertion at the output register and none of it at the
+synchronizer, so it is an upper bound. The check fails above 40 ns, on a path
+through a driver without parasitics and on any figure it cannot read. With the
+bound set to 10 ns it fails on run Q's layout.
+
+``antenna_strict.py`` makes a stricter copy of the kit's KLayout antenna deck
+in its work folder at run time, as the closing notes of the sign-off command's
+help give it (section ihp-sg13g2). The kit's deck counts a gate as protected
+when any diode joins its net, even one that only a higher metal reaches. The
+copy counts a diode only on the layers at and above the one where it joins.
+The copy also writes every gate's cumulative ratio above a floor as a marker
+value, so that the worst ratio is printed even when no gate passes the limit.
+Each marker is traced to its cell and pin in the GDS and to the instance and
+net in ``final.odb``. The check prints the worst metal and via ratios and each
+gate at or over 200, and fails above 220, at a via ratio of 20 or more, on any
+other antenna marker, and on a marker it cannot name. The deck takes about
+half an hour on one thread. With a bound of 200 it fails on run Q's layout,
+whose worst gate reads 205.4.
 
 The clock slew on the tree is not measured by an own script, because the
 constraints set no clock-path transition limit. The sign-off's own clock-pin

@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT := build/signoff/xcorr_chip
-CHECK_NAMES := views clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final spi_timing
+CHECK_NAMES := views clock_report tm2_spacing scan_shift utilization xstate_synth xstate_final spi_timing antenna_strict
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: checks signoff $(addprefix check-,$(CHECK_NAMES))
@@ -96,6 +96,15 @@ check-spi_timing: $(BUILD)/final.odb $(VIEWS)/xcorr_chip_slow.spef scripts/spi_t
 	ODB=$(BUILD)/final.odb SPEF=$(VIEWS)/xcorr_chip_slow.spef REPORT=$(CHECKS)/spi_timing.txt \
 	  timeout 1800 openroad -exit -no_init -threads 1 scripts/spi_timing.tcl
 	@grep -q '^SPI TIMING PASS' $(CHECKS)/spi_timing.txt
+
+# Antenna ratios with a diode counted only below each layer
+# The kit's deck counts a driver that only a higher metal reaches as a diode.
+# The stricter copy is made in the work folder at run time, and a ratio up to
+# 220 may stand against the kit's limit of 200. It takes about half an hour.
+check-antenna_strict: $(BUILD)/final.gds $(BUILD)/final.odb
+	@echo "check-antenna_strict: start"
+	python3 scripts/antenna_strict.py --gds $< --odb $(BUILD)/final.odb \
+	  --work $(CHECKS)/antenna_strict --threads $(THREADS) --bound 220
 
 # Run the kit's extra DRC rule sets on this build
 # They run flat on one thread and take hours on the full chip, so they stay
