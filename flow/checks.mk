@@ -107,8 +107,9 @@ check-antenna_strict: $(BUILD)/final.gds $(BUILD)/final.odb
 	  --work $(CHECKS)/antenna_strict --threads $(THREADS) --bound 220
 
 # Run the kit's extra DRC rule sets on this build
-# They run flat on one thread and take hours on the full chip, so they stay
-# out of make signoff and run once on a release build. The configuration is
+# They run flat and take hours on the full chip, so they stay out of make
+# signoff and run once on a release build, one rule set at a time beside the
+# release's own runs. The configuration is
 # the chip's own with only the extra rules switched on and a longer
 # patience, made afresh from it so that nothing else can differ.
 EXTRA_DRC_PATIENCE := 16
@@ -123,4 +124,4 @@ $(EXTRA_DRC_CONFIG): signoff/xcorr_chip.toml FORCE
 	signoff validate $@
 
 drc-extra: $(EXTRA_DRC_CONFIG)
-	signoff run $(EXTRA_DRC_CONFIG) --only drc --out build/signoff/xcorr_chip_extra_drc
+	signoff run $(EXTRA_DRC_CONFIG) --only drc -j 1 --out build/signoff/xcorr_chip_extra_drc
