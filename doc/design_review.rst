@@ -274,7 +274,7 @@ so.
        sums the input pad and wire, one period and the first stage's setup
        time, two core cycles, the clock insertion and the output pad into
        10 pF at the slow corner with OCV: 39.654 ns after ``spi_sclk`` falls
-       and 38.579 ns after ``spi_cs_n`` rises (run Q). About 3.5 ns of the
+       and 38.579 ns after ``spi_cs_n`` rises (runs Q and T). About 3.5 ns of the
        first figure is hold repair's delay cells on the ``spi_sclk`` input
      - ``spi_timing`` check of ``make signoff``; the bench checks 40 ns on
        the RTL without pad delays

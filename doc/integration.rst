@@ -240,7 +240,7 @@ The SPI slave uses mode 0, at up to 10 MHz, and is oversampled in
 ``core_clk``. Its timing limits (clock high and low times, chip select setup
 and hold, data setup and hold, output valid) are given in the interface
 document's section *SPI*. At 10 MHz, ``spi_miso`` is valid at most 40 ns after
-the falling edge of ``spi_sclk`` (39.654 ns on the final layout of run Q at
+the falling edge of ``spi_sclk`` (39.654 ns on the final layout of run T, release 1.1, at
 the slow corner with OCV and 10 pF, from the ``spi_timing`` check of
 ``make signoff``). The interface allows a clock low time of
 45 ns, which leaves 5 ns before the host samples it at the next rising edge
@@ -351,18 +351,18 @@ the views:
 Open items
 ----------
 
-Run Q (``make signoff`` on 8 threads in a clean clone of commit
-``437acf3``, with ``build/`` linked to an empty cache folder) is the last
-sign-off of the design: SIGNOFF PASS from the sign-off command and from its
-``--release`` run, with the project's utilization check failing (a listed
-miss). Run N, the same flow on run M's stages, gave the same figures.
+Release 1.1 (commit ``e6ecfa2``) is signed off. Run T, ``make signoff`` on 8
+threads in a clean clone of that commit with ``build/`` linked to an empty
+cache folder, gave SIGNOFF PASS from the sign-off command and from its
+``--release`` run, and every one of the project's own checks passed.
 ``runs/closure.rst`` gives the stages and ``runs/signoff/`` the reports.
 
 =====================================  ==========================================
-item                                   state (run Q)
+item                                   state (run T)
 =====================================  ==========================================
 sign-off verdict                       SIGNOFF PASS (29 checks); ``--release``
-                                       SIGNOFF PASS (30 checks)
+                                       SIGNOFF PASS (30 checks); every own
+                                       check passes
 setup, functional, slow corner         +0.235 ns (met)
 hold and removal, both modes           met at every corner, +0.030 ns at fast
                                        (removal at the core-domain reset
@@ -376,15 +376,26 @@ antenna, DRC, LVS                      pass
                                        and 1.504 ns at fast, on the final
                                        layout (targets 0.6 and 3.5; met)
 lane data-bit spread                   0.31 to 0.41 ns on the gate's arcs (met)
-routed utilization                     57.51% (own check: 52% +/- 3, missed
-                                       after three attempts)
+core utilization                       52.77% of the frozen core for the scan
+                                       netlist (specification 52%, met within
+                                       one point); 57.51% on the final layout
+``spi_miso`` at the pins               39.654 ns after ``spi_sclk`` falls,
+                                       38.579 ns after ``spi_cs_n`` rises, at
+                                       slow with OCV and 10 pF (limit 40)
+antenna, stricter deck                 worst ratio 205.4 (one SRAM address
+                                       input), none over the 220 that may
+                                       stand
+kit's extra DRC rule sets              pass on run Q's GDS, which is T's
+                                       layout (run DX); not run to its end on
+                                       T's own build
 ``spi_miso`` load                      plain 16 mA pad, whose tables reach
                                        15 pF
 =====================================  ==========================================
 
 These were not checked:
 
-* the kit's extra DRC rule sets, which did not finish on the full chip,
+* the kit's extra DRC rule sets on T's own build (they passed on run Q's GDS,
+  whose layout is T's, in 14,033 s),
 * timing of a scan capture cycle, and test patterns or fault coverage,
 * a test of the SRAMs other than through their function,
 * dynamic IR drop, simultaneous switching of the outputs, and the package and

@@ -70,7 +70,7 @@ last ``spi_sclk`` fall to ``spi_cs_n`` rise       50 ns min
 
 The two output limits hold on the final layout. At the slow corner with 5% OCV
 and 10 pF on the pin, ``spi_miso`` is valid 39.654 ns after ``spi_sclk`` falls
-and low 38.579 ns after ``spi_cs_n`` rises (run Q). Each figure is the input
+and low 38.579 ns after ``spi_cs_n`` rises (run T, release 1.1, and run Q). Each figure is the input
 pad and wire to the first synchronizer stage, one core period and that stage's
 setup time for the worst sampling phase, the two core cycles from that stage
 to the ``spi_miso`` register, the ``core_clk`` insertion to that register, and

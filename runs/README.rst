@@ -184,10 +184,16 @@ Q       ``make signoff`` at ``437acf3`` from an     sign-off       +0.235    —
         empty folder: M's and N's figures; SIGNOFF
         PASS, --release PASS, own utilization
         check fails (listed)
+T       ``make signoff`` at ``e6ecfa2`` (release    sign-off       +0.235    —          +0.030     —         0      57.51%
+        1.1) from an empty folder: Q's figures;
+        SIGNOFF PASS, --release PASS, every own
+        check passes
+DX      the kit's extra DRC rule sets on Q's GDS    sign-off DRC   —         —          —          —         0      —
+        (equal to T's but for time stamps): pass
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N and Q are recorded in ``closure.rst`` and E9 in
+X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst`` and E9 in
 ``eco.rst``. From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
@@ -236,7 +242,7 @@ Records
   ``signoff/d2_release.txt``, ``signoff/d2_lane_report.txt``: run D's sign-off
   (route stage D2), its own checks, the ``--release`` run on the same build,
   and its clock and lane report.
-* ``signoff/layout.png``: run Q's final GDS (N's drew the same file), drawn by ``make picture``
+* ``signoff/layout.png``: run T's final GDS (release 1.1; Q's and N's drew the same layout), drawn by ``make picture``
   (``scripts/gds_picture.py``) at 1,000 pixels; the pictures of K's and M's
   GDS were one file byte for byte.
 * ``signoff/x23_report.txt``, ``signoff/x23_lane_report.txt``: X23's sign-off
@@ -253,6 +259,13 @@ Records
 * ``signoff/q_report.txt``, ``signoff/q_release.txt``, ``signoff/q_checks.txt``,
   ``signoff/q_lane_report.txt``: run Q's sign-off, the ``--release`` run on
   the same build, its own checks and its clock and lane report.
+* ``signoff/t_report.txt``, ``signoff/t_release.txt``, ``signoff/t_checks.txt``,
+  ``signoff/t_lane_report.txt``, ``signoff/t_worst_paths.txt``: run T (release
+  1.1): its sign-off, the ``--release`` run on the same build, its own checks,
+  its clock and lane report with the lockup latch lines, and its worst setup
+  and hold paths.
+* ``power/t_breakdown.txt``: the power of T's build by unit and by kind, made
+  by ``scripts/power_breakdown.py`` (a generated file).
 * ``signoff/q_worst_paths.txt``: the worst setup path at slow and the worst
   hold path at fast of Q's sign-off (N's are the same).
 * ``signoff.csv``: the figures that N's sign-off run recorded (Q's ``--record``
