@@ -18,8 +18,9 @@ cells in its scan netlist (outline check of the current RTL).
 linked to an empty cache folder (run T): `signoff run --record` SIGNOFF PASS
 (29 checks), every one of the project's own checks passes, `make signoff`
 ends "signed off", and `signoff run --release` on the same build SIGNOFF PASS
-(30 checks). Later commits change records and the power breakdown script
-only. Power recovery (a release 1.2 at 50.4 mW or less) is open work; see
+(30 checks). Later commits change records, the power breakdown script and
+`make drc-extra`'s core count only. Power recovery (a release 1.2 at 50.4 mW
+or less) is open work; see
 [Open items](#open-items).
 
 ## Targets against results
