@@ -193,5 +193,6 @@ was not signed off: SIGNOFF FAIL, and `--release` SIGNOFF FAIL
   release counts. The scan-enable run of the extra bench catches one of
   them, so two survive every bench; `tb/README.rst` gives the reasoning for
   each.
-* `make ci` has not been timed at the release commit; its last timing was
-  1,030 s at commit `74f6934`.
+* `make ci` through `.ci/run`, from a clean clone of commit `510a2f3` with an
+  empty `HOME`, passed in 1,156 s beside other runs, against an aim of 20
+  minutes; the margin is small.
