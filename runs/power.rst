@@ -201,3 +201,41 @@ clock group holds 1,190 ``sg13g2_buf_8`` (15.9 mW), 2,521 clock gates
 power and about an eighth of a leaf buffer that always switches. The
 registers' clock pins, the part that the gates stop, fall from 33.2 mW in Q
 to 14.1 mW.
+
+Where G9's routed spread comes from
+-----------------------------------
+
+``scripts/clock_stages.tcl`` writes every clock buffer and clock gate of a
+layout with the arrival at its input and the range of arrivals over the pins
+that it drives (slow corner, functional constraints), and
+``scripts/clock_stages.py`` compares two such files stage by stage. Run on
+G9's tree stage (placement estimate) against G9's routed and extracted
+layout (the route stage's own SPEF):
+
+* The typical stage did not move: per driving cell, the median change of a
+  tree edge (one driver and its net) is -0.005 ns for ``sg13g2_buf_16``
+  (988 edges), ``sg13g2_buf_4`` (2,655) and ``sg13g2_buf_8`` (484), with
+  90% of edges under +0.006 ns. The clock gate copies' own stage did not
+  grow either (mean 0.234 ns routed against 0.248 ns at the tree stage).
+* The spread comes from a few outlying nets. Of the 2,762 drivers that
+  feed no other driver, the middle 90% of the latest pins lie within
+  2.474 to 3.007 ns, but 58 reach more than 0.3 ns past the median
+  (2.756 ns) and 51 start more than 0.3 ns before it; at the tree stage
+  these counts were 13 and 0.
+* The latest pin (3.612 ns, frame control's event gate copies) is late by
+  one net: ``clkbuf_7_52__f_core_clk_pad`` (``sg13g2_buf_16``, five loads
+  over 484 um) drove 0.115 pF of wire at the tree stage, 0.185 pF with the
+  clock nets routed alone and 0.352 pF once the signal nets were routed
+  beside it. Its edge went from 0.206 to 0.464 ns, and the ``sg13g2_buf_4``
+  leaf below it, with the slower slew at its input, from 0.229 to
+  0.383 ns. The edges above it add 0.13 ns, mostly one trunk net
+  (``clkbuf_2_1_0``, +0.152 ns).
+* The clock nets ran 82% of their 339 mm of wire on Metal2 and Metal3
+  (115 and 161 mm), the layers that carry most signal wire (1.20 and
+  1.87 m), so a clock net's coupling depends on the signal wires that happen
+  to run beside it.
+
+The skew stage that follows the ECO moves early subtrees later, and sizes up
+buffers in chains above late subtrees. It cannot size an
+``sg13g2_buf_16`` or a clock gate, so on this layout it would leave the
+latest pins where they are, above the 3.5 ns insertion target.
