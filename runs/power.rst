@@ -239,3 +239,89 @@ The skew stage that follows the ECO moves early subtrees later, and sizes up
 buffers in chains above late subtrees. It cannot size an
 ``sg13g2_buf_16`` or a clock gate, so on this layout it would leave the
 latest pins where they are, above the 3.5 ns insertion target.
+
+Release candidate R14 and the step counter
+------------------------------------------
+
+R13 was ``make signoff`` at ``af81dbc`` (8 threads, empty folder), stopped in
+its placement once its synthesis showed why R12's placement failed: the
+synthesized netlists of release 1.1 and of the gated RTL both ran frame
+control's 48-bit ``step_next`` increment as a chain of about 110 cells
+(data arrival 11.95 and 12.62 ns at slow, OpenSTA on the netlist with ideal
+clocks and no wires), because Yosys's generic ABC pass turned the prefix tree
+back into a chain. With frame control's cells kept out of that pass
+(``2a9bc2f``) the path takes 11 cells and 1.88 ns, for 0.6% more cell area
+and 52.84% scan netlist utilization (R13: 52.79%, limit 52% +/- 1).
+
+R14 is ``make signoff`` at ``2a9bc2f`` (G11's tree code, 8 threads, empty
+folder). Its figures so far, at slow:
+
+==========================  ==========================================
+step                        R14
+==========================  ==========================================
+placement                   core_clk setup -0.376 ns (R12: -0.934 ns)
+tree stage                  core_clk 2.452 to 3.130 ns (0.678 ns),
+                            setup -0.561 ns, hold +0.043 / +0.016 ns,
+                            largest clock pin slew 0.337 ns
+global route                0.507 ns; setup after repair -0.179 ns
+clock nets routed alone     1.756 to 2.415 ns (0.659 ns)
+routed and extracted        2.167 to 3.088 ns (0.921 ns), setup -0.578 ns,
+                            hold -0.201 / -0.276 ns
+==========================  ==========================================
+
+The registers on no gate alone spread over 2.452 to 3.130 ns at R14's tree
+stage: the four leaf passes left registers that lack the gate's whole delay
+up to 0.4 ns early.
+
+Clock pin slew of the gate copies
+---------------------------------
+
+The sign-off limits clock pin slew to 150 ps at typical, and the ECO buffers
+every ``core_clk`` pin over 0.17 ns at slow (about 0.14 ns at typical). The
+kit's clock gate is of strength 1, and on G9's routed layout 687 of its 2,553
+copies gave their registers more than 0.17 ns (all copies of six to eight
+registers; means 0.050, 0.100, 0.127, 0.156, 0.179, 0.199, 0.226 and
+0.256 ns for one to eight registers); R14's tree stage reads 0.337 ns at
+most. The tree runs G8 to G11 and R12 did not judge this, and the ECO's
+buffers behind those copies come after the tree's balance. R14 carries it.
+
+G12 to G15 therefore give every copy one buffer among its registers
+(``sg13g2_buf_4`` for three or more, ``sg13g2_buf_2`` for fewer), so that
+the copy drives one pin and every gated group has the same two stages. All
+four start from R14's placement (copied database, 3 threads for the tree
+stage); the estimates are ``make power-estimate`` on their tree stage.
+
+=====  ====================================  ===============  ======  ======  =============  ======  ========
+run    change                                arrivals (ns)    spread  setup   hold (ns)      pin     power
+                                                              (ns)    (ns)    slow / fast    slew    (mW)
+                                                                                             (ns)
+=====  ====================================  ===============  ======  ======  =============  ======  ========
+R14    G11's code (reference)                2.452 to 3.130   0.678   -0.561  0.043 / 0.016  0.337   —
+G12    a buffer behind every copy, copies    2.452 to 3.175   0.724   -0.379  0.037 / 0.015  0.106   52.748
+       within 80 um (2,506 copies)
+G13    G12 with copies within 120 um         2.519 to 3.165   0.646   -0.707  0.032 / 0.015  0.129   49.654
+       (1,890 copies)
+G14    G12 with six leaf passes              2.708 to 3.175   0.467   -0.379  0.013 / 0.015  0.106   —
+G15    G13 with six leaf passes              2.669 to 3.165   0.496   -0.707  0.065 / 0.016  0.129   49.972
+=====  ====================================  ===============  ======  ======  =============  ======  ========
+
+* The buffer behind each copy brings the largest clock pin slew from
+  0.337 ns to 0.106 ns (G12) and 0.129 ns (G13) at slow, under the ECO's
+  0.17 ns, so the ECO has no copy to buffer after the tree's balance.
+* In G12 the copies' buffers take 2.7 mW (1,492 ``sg13g2_buf_4`` at
+  2.25 mW, 1,086 ``sg13g2_buf_2`` at 0.41 mW): the gates of the pipeline
+  stages let most cycles through, so their buffers switch nearly as often as
+  a leaf. The copies themselves fall from 2.6 to 2.2 uW each, since they
+  drive one pin. With copies within 120 um (G13, G15) a buffer drives the
+  group's wire in place of the copy, and the clock group falls from
+  31.9 mW to 28.8 and 29.1 mW (1,962 gates at 4.3 mW against 2,578 at
+  5.6 mW, and fewer leaf buffers to feed them).
+* Four leaf passes left registers on no gate 0.4 ns early (G12: the 11
+  earliest sink drivers are pass-four stages at 2.45 to 2.65 ns); six
+  passes add 46 and 11 more stages and bring those registers to 2.708 ns
+  (G14) and the spread to 0.467 and 0.496 ns.
+* G15's estimate, 49.972 mW, is about 49.1 mW less the 0.9 mW by which the
+  estimate read above the sign-off on Q. Its setup at the tree stage
+  (-0.707 ns) is worse than G14's (-0.379 ns); the route stage's and ECO's
+  repairs take up such figures in R14 (-0.561 ns at its tree stage,
+  -0.179 ns after the route stage's repair).
