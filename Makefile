@@ -54,9 +54,12 @@ HOLD_MARGIN := 0.03
 # copy stands where a leaf buffer would (a leaf gate) and is a sink of the
 # core tree. The kit's clock gates come in strength 1 only: in tree run G4
 # (groups of 8, no span bound) the copies took 0.23 to 1.88 ns, and those
-# whose registers spanned 100 um or less at most 0.42 ns.
+# whose registers spanned 100 um or less at most 0.42 ns. Each copy drives
+# its registers through a buffer of its own (G12 on), which carries the
+# group's wire, so the span bounds the buffer's net: 120 um gives 1,890
+# copies against 2,506 at 80 um and 3 mW less at the tree stage (G15, G14).
 CTS_GATE_GROUP := 8
-CTS_GATE_SPAN := 80
+CTS_GATE_SPAN := 120
 # 1: feed every clock gate from the trunk with its own tail; 0: only the SRAMs
 CTS_BALANCE_GATES := 0
 

@@ -468,13 +468,16 @@ directly, never from behind another gate, and the lane clocks have no gates.
 Its buffers stand up to 300 um apart, because a
 kit buffer takes about 0.12 ns at the slow corner whatever it drives up to
 that length. Each clock gate is copied at the tree stage for each group of at
-most 8 of its registers whose clock pins lie within 80 um (x plus y), and each
-copy stands among its registers where a leaf buffer would stand, so that the
-tree's leaves feed the copies and the registers on no gate alike. The copies
-share their gate's enable and ``scan_en`` nets, which are buffered to the
-kit's fanout limit of 8. The kit's clock gates come in strength 1 only, and
-the 80 um bound keeps a copy's delay within about 0.15 to 0.4 ns at the slow
-corner (runs G4 and G6 in the record "Power recovery runs"). A register on no gate
+most 8 of its registers whose clock pins lie within 120 um (x plus y), and
+each copy stands among its registers where a leaf buffer would stand, so that
+the tree's leaves feed the copies and the registers on no gate alike. The
+copies share their gate's enable and ``scan_en`` nets, which are buffered to
+the kit's fanout limit of 8. The kit's clock gates come in strength 1 only,
+so each copy drives one buffer placed among its registers (``sg13g2_buf_4``
+for three registers or more, ``sg13g2_buf_2`` for fewer), which drives them:
+a copy that drove six to eight registers itself gave them up to 0.33 ns of
+slew at slow, against the 150 ps at typical that the sign-off allows (runs
+G9 and G12 to G15 in the record "Power recovery runs"). A register on no gate
 gets a buffer stage in place of a gate's delay where it is early, and the
 tree is balanced at the slow corner so that each SRAM clock pin centres within
 0.05 ns of the registers. Each

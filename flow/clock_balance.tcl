@@ -94,6 +94,36 @@ proc clone_clock_gates {root_net size} {
   return $clones
 }
 
+# Drive each gate copy's registers through a buffer
+# The kit's clock gates are of strength 1. A copy that drove its registers
+# itself gave them up to 0.33 ns of slew at slow with six to eight of them
+# (run G9: 687 of 2,553 copies over the ECO's 0.17 ns, which stands for the
+# sign-off's 150 ps at typical), and its delay grew with the span of its
+# group. Each copy now drives one buffer placed among its registers, an
+# sg13g2_buf_4 for three registers or more and an sg13g2_buf_2 for fewer, so
+# that every gated group has the same two stages. The buffer switches only in
+# the cycles that the gate lets through.
+proc buffer_gate_copies {root_net} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach iterm [net_loads $root_net] {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads [net_loads $gated_net]
+    if {[llength $loads] == 0} continue
+    set master [expr {[llength $loads] >= 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    set name clkgate_buf_[incr count]
+    set input [odb::dbNet_create $block ${name}_in]
+    $input setSigType CLOCK
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $input
+    create_buffer $name $master [centroid $loads] $input $gated_net
+  }
+  puts "clock_balance: $count clock gates drive their registers through a buffer"
+  return $count
+}
+
 # List the nets behind the clock gates on a net
 proc gated_clock_nets {net} {
   set nets {}
@@ -191,7 +221,7 @@ proc tree_register_pins {net} {
     foreach iterm $sinks {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend pins {*}[register_pins [net_loads [[$inst findITerm GCLK] getNet]]]
+        lappend pins {*}[register_pins [lindex [walk_clock_tree [[$inst findITerm GCLK] getNet]] 1]]
       }
     }
   }
@@ -534,10 +564,11 @@ proc balance_core_clock {root_net sram_pins tolerance} {
   }
 
   # Even out the leaves
-  # With leaf gates a register on the register tree can lack most of a gate's
-  # delay, and each pass adds at most one stage, so there are up to four
-  # passes; a gate copy's net has no buffers to even out.
-  set passes [expr {[leaf_gates] ? {1 2 3 4} : {1 2}}]
+  # With leaf gates a register on the register tree can lack most of the
+  # delay of a gate and its buffer, and each pass adds at most one stage, so
+  # there are up to six passes (four left registers 0.4 ns early in G12); a
+  # gate copy's own buffer is not evened out.
+  set passes [expr {[leaf_gates] ? {1 2 3 4 5 6} : {1 2}}]
   foreach pass $passes {
     set changes [lrange [equalize_tree $root_net 0.06 clkleaf_${pass}_0] 1 end]
     set index 0
@@ -936,7 +967,7 @@ proc equalize_tree {net tolerance prefix} {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
       dict lappend gated_by_net [[$iterm getNet] getName] \
-        {*}[register_pins [net_loads [[$inst findITerm GCLK] getNet]]]
+        {*}[register_pins [lindex [walk_clock_tree [[$inst findITerm GCLK] getNet]] 1]]
     }
     dict for {net_name pins} $gated_by_net {
       if {[llength $pins] == 0} continue

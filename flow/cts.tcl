@@ -28,6 +28,9 @@ set sram_pins [detach_sram_clocks $core_root]
 # gating checks are timed on the nets that will be built. The scan enable is
 # freed for this, because its case analysis would leave its nets unrepaired.
 clone_clock_gates $core_root $::env(CTS_GATE_GROUP)
+if {[leaf_gates]} {
+  buffer_gate_copies $core_root
+}
 global_connect
 detailed_placement
 unset_case_analysis [get_ports scan_en]
