@@ -325,3 +325,33 @@ G15    G13 with six leaf passes              2.669 to 3.165   0.496   -0.707  0.
   (-0.707 ns) is worse than G14's (-0.379 ns); the route stage's and ECO's
   repairs take up such figures in R14 (-0.561 ns at its tree stage,
   -0.179 ns after the route stage's repair).
+
+G15 through the route stage
+---------------------------
+
+G15's tree stage was routed by the route stage of ``b70c7f1``'s flow (4
+threads). ``scripts/clock_stages.py`` on its tree stage against its routed
+and extracted layout:
+
+==========================  ==================  ==================  ==================
+``core_clk`` at slow        G9 (no buffers)     R14 (G11's code)    G15
+==========================  ==================  ==================  ==================
+tree stage                  0.546 / 3.188 ns    0.678 / 3.130 ns    0.496 / 3.165 ns
+global routes               0.393 ns            0.507 ns            0.490 ns
+clock nets routed alone     0.622 ns            0.659 ns            0.528 ns
+routed and extracted        1.182 / 3.612 ns    0.921 / 3.088 ns    0.740 / 3.075 ns
+middle 90% of sink drivers  2.474 to 3.007 ns   —                   2.499 to 2.823 ns
+over median + 0.3 ns        58                  —                   13
+under median - 0.3 ns       51                  —                   0
+setup, routed               -0.734 ns           -0.578 ns           -0.852 ns
+hold, routed (slow / fast)  -0.326 / -0.379 ns  -0.201 / -0.276 ns  -0.087 / -0.258 ns
+==========================  ==================  ==================  ==================
+
+The copies' own stage moved by a median of +0.001 ns (1,962 edges) and the
+buffers behind them by -0.004 ns. The latest pins (3.075 ns, bank P12's
+access gate and the normalizer's gate) lie behind one ``sg13g2_buf_4`` leaf
+that feeds four copies (``clkbuf_leaf_435``, +0.152 ns, and its copies
++0.124 ns with the slower slew), on a trunk branch that gained 0.137 ns on
+two nets. The skew stage sizes up such a leaf (it drives no register) and
+moves the early subtrees into its window; G15's layout goes on through the
+ECO and the skew stage (8 threads) from here.
