@@ -20,8 +20,10 @@ linked to an empty cache folder (run T): `signoff run --record` SIGNOFF PASS
 ends "signed off", and `signoff run --release` on the same build SIGNOFF PASS
 (30 checks). Later commits change records, the power breakdown script and
 `make drc-extra`'s core count, and then start release 1.2 (power recovery),
-which is not signed off: the RTL's group clock gates, leaf clock gates in the
-tree stage, and a power goal of 50.4 mW in the sign-off configuration; see
+which is not signed off: the RTL's group clock gates, leaf clock gates with
+a buffer behind each copy in the tree stage, the step counter's synthesis,
+the ECO's reset bypass search, and a power goal of 50.4 mW in the sign-off
+configuration; see
 [Release 1.2 (in progress)](#release-12-in-progress) and
 [Open items](#open-items).
 
@@ -163,15 +165,23 @@ was not signed off: SIGNOFF FAIL, and `--release` SIGNOFF FAIL
 
 Release 1.2 is to draw at most 50.4 mW at typical with the workload
 activity (20% below release 1.1's 62.974 mW), with every target of release
-1.1 kept. It is not signed off. What has landed:
+1.1 kept. It is not signed off, and no clean `make signoff` of the current
+tree code has run. What has landed:
 
 * RTL: 28 group clock gates through the clock gate wrapper over registers
   that hold between accesses, events and steps (specification, Clock gates
   and RTL freeze), with the review cases in `doc/design_review.rst`; the
   locked testbench and cases pass unchanged.
-* Tree stage: each clock gate is copied per group of at most 8 registers
-  within 80 um, as a leaf of the core tree (specification, Clock trees).
-* `make power-estimate`: a pre-route power estimate of the tree stage.
+* Synthesis: frame control's cells skip the generic ABC pass, so that the
+  48-bit step counter increment keeps its prefix tree (`2a9bc2f`; the chain
+  had cost -0.934 ns at R12's placement; R14's placement -0.376 ns).
+* Tree stage (`b70c7f1`): each clock gate is copied per group of at most 8
+  registers within 120 um, as a leaf of the core tree, and each copy drives
+  its registers through a buffer of its own (specification, Clock trees).
+* ECO (`f7ff85b`): the reset bypass search reaches every synchronizer.
+* `make power-estimate`, a pre-route power estimate of the tree stage, and
+  `scripts/clock_stages.tcl` / `.py`, which compare a clock tree stage by
+  stage between two layouts.
 * The goal `power_mw <= 50.4` in `signoff/xcorr_chip.toml`.
 
 The runs that decided this, with power beside timing, are in
@@ -181,45 +191,45 @@ The runs that decided this, with power beside timing, are in
 |---|---|---|---|
 | Q | release 1.1's tree stage | 0.591 / 3.613 ns (tree); 0.459 / 3.318 ns signed off (T) | 63.857 mW; 62.974 mW signed off |
 | G1 to G3 | gates with their own subtrees (G1, G2 fed from the trunk) | 1.063 to 1.712 ns, up to 5.78 ns | 49.4 mW (G1's settings) |
-| G6 | leaf gate copies within 80 um | 0.752 / 3.394 ns | — |
-| R12 | clean `make signoff` of `a17cbed` (G6's tree code) | 0.880 / 3.267 ns (tree); 1.070 / 3.689 ns routed | 51.56 mW, about 50.7 mW at sign-off |
-| G9, G11 | leaves evened, four passes, lighter leaves, scan enable nets repaired (the head's tree code) | 0.546 / 3.188 ns (tree); 0.393 ns at global route; 1.182 / 3.612 ns routed (G9) | about 49.4 mW at sign-off |
+| R12 | clean `make signoff` of `a17cbed` (G6's tree code) | 0.880 / 3.267 ns (tree); 1.070 / 3.689 ns routed | 51.56 mW |
+| G9 | leaves evened, lighter leaves | 0.546 / 3.188 ns (tree); 1.182 / 3.612 ns routed | about 49.4 mW at sign-off |
+| R14 | clean `make signoff` of `2a9bc2f` (G11's tree code) | 0.678 / 3.130 ns (tree); 0.921 / 3.088 ns routed; stopped in the ECO | 50.585 mW |
+| G15 | R14's placement with the head's tree code (a buffer behind every copy, copies within 120 um, six leaf passes) | 0.496 / 3.165 ns (tree); 0.740 / 3.075 ns routed | 49.972 mW, about 49.1 mW at sign-off |
 
-R12 was started at 16:23 from an empty build folder and was still in the
-ECO's detailed routing (748 violations after 12 passes) when this record
-was written; its routed clock spread (1.070 ns) misses the 0.6 ns target
-before the skew stage, and its estimate is above the goal, so it is not
-expected to become release 1.2. The head's tree code (G9, G11) balances
-the tree stage and the global routes, but G9's routed and extracted layout
-spreads 1.182 ns, against 0.695 ns in Q at the same step, so it is not yet
-ready for a release run. Release 1.2 is not signed off.
+R14 stopped at the start of its ECO (the reset bypass search found no input
+on its netlist); it was resumed with the mended search as a record run, not
+as a release. The gate copies of the earlier tree code, which drive their
+registers themselves, give up to 0.337 ns of clock pin slew at slow (R14),
+over the sign-off's 150 ps at typical; the head's tree code gives 0.129 ns
+(G15). Release 1.2 is not signed off: it needs a clean `make signoff` of the
+head (about 5.5 hours on 8 threads) and `--release` on its build.
 
 ## Open items
 
 * Power recovery (release 1.2): not signed off; see
-  [Release 1.2 (in progress)](#release-12-in-progress). Next: find why the
-  leaf-gate tree spreads after detailed routing, then a clean `make signoff`
-  with the power figure at sign-off, the power breakdown after, and
-  `--release` on its build. The
-  estimate of about 49.4 mW leaves about 1 mW to the goal; copies within
-  120 um (G10) gave about 3 mW more margin for 0.14 ns more spread.
-* Leaf gate copies lose their tree-stage balance at detailed routing (G9:
-  0.393 ns at global route, 1.182 ns routed). Which sinks move was not read:
-  a probe of the routed arrivals by gate copy crashed in OpenROAD (signal
-  11) at its first timing query after reading the routed database and its
-  SPEF, and was not mended.
+  [Release 1.2 (in progress)](#release-12-in-progress). Next: a clean
+  `make signoff` of the head with the power figure at sign-off, the power
+  breakdown after, and `--release` on its build. G15's estimate leaves about
+  1.3 mW to the goal before the skew stage's buffers.
+* The routed `core_clk` spread comes from a few clock nets whose routed
+  wire capacitance is far above the estimate (G9: one `sg13g2_buf_16` net
+  from 0.115 to 0.352 pF), not from the typical stage; no route-stage means
+  against it was tried, and the skew stage is left to mend it.
 * Leaf gate copies (design review rows 47 to 53): the gating checks of the
   copies (+0.082 ns at slow at the tree stage in G9), the sign-off's equiv
   check with copies, and the scan shift simulation with copies have not run
   on a full layout. The fall of `scan_en` before a capture cycle is not timed
   in either mode.
-* The gated RTL's placement reads -0.934 ns of `core_clk` setup (R12)
-  against -0.381 ns in Q. The worst path is frame control's 48-bit step
-  counter increment (`step_next[1]` to `step_next[47]`), through a chain of
-  about 45 `sg13g2_nor3_1` stages (8.82 ns at slow), although synthesis maps
-  frame control's adders to a Han-Carlson tree and the same endpoint met
-  +0.032 ns at Q's placement. Why the mapped netlist holds a chain here was
-  not found.
+* Leaf gate copies' buffers: no fresh review was given the buffer that each
+  copy now drives (it changes no register's clocking and no enable); the
+  gating checks, equiv and scan shift with them have not run on a full
+  layout.
+* The ECO's reset bypass search (four cells deep) gave one synchronizer of
+  nine its delay cells on R12's routed layout and none on R14's, while T
+  (release 1.1) gave all nine theirs (T's ECO log); the gated RTL's netlist
+  puts one to two more buffers between the `rst_n` pad and the bypass
+  gates. The search now goes eight cells deep and fails on a synchronizer
+  without a bypass; it has not yet run through a full sign-off.
 * The kit's extra DRC rule sets passed on Q's GDS (run DX, 14,033 s with the
   six sets side by side; the front-end and latch-up sets took 227 and 145
   minutes). On T's own build, whose GDS differs from Q's only in time
