@@ -203,11 +203,23 @@ R12     ``make signoff`` at ``a17cbed`` (G6's       place          -0.934    —
         tree code): placement
 R12     tree stage: 0.880 ns, 51.56 mW estimated    clock tree     -1.011    —          -0.017     —         —      —
 R12     routed: core_clk 1.070 ns                   routed         -0.967    —          -0.382     0         0      —
+R13     ``make signoff`` at ``af81dbc``: stopped    synthesis      —         —          —          —         —      52.79%
+        at placement for the step counter chain
+R14     ``make signoff`` at ``2a9bc2f`` (G11's      place          -0.376    —          -0.629     —         —      52.84%
+        tree code, prefix-tree step counter)
+R14     tree stage: 0.678 ns, 50.59 mW estimated    clock tree     -0.561    —          +0.016     —         —      —
+R14     routed: core_clk 0.921 ns; ECO stopped      routed         -0.578    —          -0.276     —         —      —
+        (reset bypass search)
+G12     a buffer behind every gate copy: pin        clock tree     -0.379    —          +0.015     —         —      —
+        slew 0.106 ns, 0.724 ns, 52.75 mW est.
+G15     copies within 120 um, six leaf passes:      clock tree     -0.707    —          +0.016     —         —      —
+        0.496 ns, 49.97 mW estimated
+G15     routed: core_clk 0.740 ns                   routed         -0.852    —          -0.258     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
 X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst`` and E9 in
-``eco.rst``. G1 to G11 and R12 are recorded in ``power.rst``, where the power
+``eco.rst``. G1 to G15, R12, R13 and R14 are recorded in ``power.rst``, where the power
 estimates stand beside the timing figures (G runs on 4 threads). From X7 on, slack is the worst over every path group.
 
 The DRC figure of R5's sign-off row counts the kit's rules with markers (all
