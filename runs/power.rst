@@ -355,3 +355,33 @@ that feeds four copies (``clkbuf_leaf_435``, +0.152 ns, and its copies
 two nets. The skew stage sizes up such a leaf (it drives no register) and
 moves the early subtrees into its window; G15's layout goes on through the
 ECO and the skew stage (8 threads) from here.
+
+ECO of R14 and G15
+------------------
+
+R14 was resumed in its own folder with the ECO's mended reset bypass search
+(``f7ff85b``'s ``flow/eco.tcl`` over ``2a9bc2f``, 4 threads), as a record
+run and not as a release, and G15 went on from its route stage (8 threads).
+Figures at slow from the ECO's logs:
+
+===============================  ====================  ====================
+step                             R14                   G15
+===============================  ====================  ====================
+before repair                    -0.578 / -0.201 ns    -0.852 / -0.087 ns
+reset bypass delay cells         9 synchronizers       9 synchronizers
+repair part, last reroute        -0.347 ns setup       (second repair +0.055)
+antenna part, third reroute      -0.772 ns setup       -0.606 ns setup
+clock pins over 0.17 ns slew     4,258 pins            none
+buffers behind gate copies       697 (``mend_clock``)  none
+last figure read                 +0.040 ns setup       -0.606 ns setup
+                                 before mending
+                                 round 2
+===============================  ====================  ====================
+
+(setup / hold where two figures stand.) The ECO of R14 put an
+``sg13g2_buf_8`` behind 697 gate copies for their clock pin slew after the
+tree's balance, as the slew record above expected; G15's copies drive
+through their own buffers and the ECO found no pin to mend. R14's run was
+stopped in its mending rounds at the end of the session, to free its cores
+for the CI run; G15's ECO was still running then, and neither reached the
+skew stage, the sign-off or a power figure at sign-off.
