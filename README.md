@@ -198,7 +198,12 @@ The runs that decided this, with power beside timing, are in
 
 R14 stopped at the start of its ECO (the reset bypass search found no input
 on its netlist); it was resumed with the mended search as a record run, not
-as a release. The gate copies of the earlier tree code, which drive their
+as a release, and its ECO put a buffer behind 697 gate copies for clock pin
+slew before it was stopped in the mending rounds at the end of the session.
+G15's layout went on through the ECO (no clock pin to mend, setup -0.606 ns
+at slow after the antenna part's third reroute, still running at the end of
+the session); neither reached the skew stage or a sign-off power figure
+(runs/power.rst, "ECO of R14 and G15"). The gate copies of the earlier tree code, which drive their
 registers themselves, give up to 0.337 ns of clock pin slew at slow (R14),
 over the sign-off's 150 ps at typical; the head's tree code gives 0.129 ns
 (G15). Release 1.2 is not signed off: it needs a clean `make signoff` of the
