@@ -263,9 +263,11 @@ head (about 5.5 hours on 8 threads) and `--release` on its build.
   release counts. The scan-enable run of the extra bench catches one of
   them, so two survive every bench; `tb/README.rst` gives the reasoning for
   each.
-* `make ci` through `.ci/run`, from a clean clone of commit `cc76d28` (the
-  gated RTL and the head's flow; later commits change records only) with an
-  empty `HOME`, passed in 1,070 s beside an 8-thread build and a 4-thread
-  run (1,172 s at `140aad6`), against an aim of 20 minutes; the margin is
-  small. The gated RTL's bench runs take 54 to 69 s in all against the 40 s
+* `make ci` through `.ci/run`, from a clean clone of commit `a5d936b` (the
+  head's RTL and flow; later commits change records only) with an empty
+  `HOME`, passed in 1,051 s beside an 8-thread ECO run (1,070 s at
+  `cc76d28`, 1,172 s at `140aad6`), against an aim of 20 minutes; the
+  margin is small. An earlier attempt at `a4efd59` started with an emptied
+  environment as well (`env -i`), which drops the machine's `FLOW_HOME`,
+  and stopped in synthesis; it is not a CI result. The gated RTL's bench runs take 54 to 69 s in all against the 40 s
   that the sign-off's note names, which slows gatesim and mutants.
