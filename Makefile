@@ -47,21 +47,6 @@ CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUFFER_DISTANCE := 100
 HOLD_MARGIN := 0.03
-# Clock gates
-# Each clock gate is copied into groups of at most CTS_GATE_GROUP registers
-# whose clock pins span at most CTS_GATE_SPAN um (x plus y), and each copy is
-# placed among its registers. With groups no larger than a leaf cluster, each
-# copy stands where a leaf buffer would (a leaf gate) and is a sink of the
-# core tree. The kit's clock gates come in strength 1 only: in tree run G4
-# (groups of 8, no span bound) the copies took 0.23 to 1.88 ns, and those
-# whose registers spanned 100 um or less at most 0.42 ns. Each copy drives
-# its registers through a buffer of its own (G12 on), which carries the
-# group's wire, so the span bounds the buffer's net: 120 um gives 1,890
-# copies against 2,506 at 80 um and 3 mW less at the tree stage (G15, G14).
-CTS_GATE_GROUP := 8
-CTS_GATE_SPAN := 120
-# 1: feed every clock gate from the trunk with its own tail; 0: only the SRAMs
-CTS_BALANCE_GATES := 0
 
 # Clock skew ECO
 # Spread of core_clk arrivals at slow that the skew stage aims for, in ns,
@@ -72,12 +57,12 @@ SKEW_ROUNDS := 4
 export TMPDIR := /tmp
 export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION CORE_SIDE \
   MACRO_HALO CHANNEL_LIMIT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TOP_LAYER CLOCK_SPACING \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE CTS_GATE_GROUP CTS_GATE_SPAN CTS_BALANCE_GATES HOLD_MARGIN SKEW_WINDOW SKEW_ROUNDS
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN SKEW_WINDOW SKEW_ROUNDS
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco-repair eco skew ci-place check-floorplan check-outline power-estimate clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco-repair eco skew ci-place check-floorplan check-outline clean FORCE
 all: skew
 
 synth: $(BUILD)/synth.v
@@ -114,7 +99,7 @@ $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE | $(LOGS)
 	$(call inputs,flow/place.tcl flow/wire_rc.tcl flow/scan_stitch.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
-	$(call inputs,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|CTS_GATE_GROUP|CTS_GATE_SPAN|CTS_BALANCE_GATES|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
 	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER|CLOCK_SPACING)
@@ -180,12 +165,6 @@ check-floorplan: $(BUILD)/place.odb
 # Cells and macros of the scan netlist over the frozen core
 check-outline: $(BUILD)/floorplan.odb
 	python3 scripts/utilization.py --floorplan --odb $< --target $(CORE_UTILIZATION) --tolerance 0.01
-
-# Power estimate of the tree stage
-# The tree stage's netlist through the sign-off's workload run (Verilator,
-# SAIF), then OpenSTA at typical with parasitics estimated from placement.
-power-estimate: $(BUILD)/cts.odb
-	scripts/power_estimate.sh $< . $(BUILD)/power_estimate --threads 4
 
 clean:
 	rm -rf $(BUILD)

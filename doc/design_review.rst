@@ -335,205 +335,3 @@ so.
        and ``spi_miso`` resets low
      - bench ``resets``; its ``spi_miso`` level checks are off for the one
        transfer that spans ``rst_n``
-
-Cases on the group clock gates
-------------------------------
-
-The 28 group clock gates listed in the specification's RTL-freeze section were
-read against the requirements and the changed specification, with cases
-worked through the enables. Rows 36 to 39 changed the specification or a
-check. Rows 40 to 46 hold on the RTL as it is. No layout of this RTL has been
-built, so every run on a layout in the last column is still to come.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 8 34 24
-
-   * - #
-     - case
-     - severity
-     - finding and fix
-     - covered by
-   * - 36
-     - The gates save about 26.5 mW only because the lanes stream for a third
-       of the workload run. At continuous streaming the same count saves
-       about 15 mW, so a chip that streams all the time may draw more than
-       50.4 mW
-     - medium
-     - The specification now states that the target applies to the sign-off's
-       power figure, the average over the whole workload run, and that the
-       power over a streaming window has not been measured
-     - the estimate in the RTL-freeze section (before routing); the sign-off
-       power check of the next layout, not yet run. No run measures a
-       streaming window
-   * - 37
-     - No budget was given for the paths into the gates' latches. A gate's
-       ``CLK`` pin sees the edge 0.3 to 0.5 ns ahead of its group's leaves,
-       and the longest enables (a bank's ``select_enable`` from the pair's
-       engine state, the normalizer and host requests to six banks,
-       ``block_last`` and ``end_request`` to six pairs) cross the die or the
-       bank select
-     - medium
-     - The Clock gates section gives the budget, 7.76 to 7.96 ns less the
-       latch's setup and OCV, and the longest enables
-     - clock-gating setup slack after the tree, to be reported by the
-       tree-stage runs G1 and G2
-   * - 38
-     - The scan shift simulation holds ``test_mode`` high with ``scan_en``, so
-       a gate whose ``SCE`` is tied to ``test_mode`` shifts there and passes
-     - low
-     - The floorplan check traces ``scan_en`` from its pad through buffers and
-       misses unless every ``sg13g2_slgcp_1`` has its ``SCE`` on that net
-     - CI floorplan check (``--scan``); its tests miss on an ``SCE`` on
-       ``test_mode``, behind a ``test_mode`` buffer, unconnected, and with no
-       gates. Run Q's placed database passes with 44 of 44 (unit gates only);
-       the group gates are first checked on the next layout
-   * - 39
-     - The specification counted 576 FIFO words (they are 576 registers in 64
-       words) and left the FIFO words ungated for the lane skew, which run N
-       meets at 0.087 ns against 0.5 ns at slow
-     - low
-     - The count is corrected. The words stay ungated because a half-FIFO gate
-       saves about 0.9 mW in the workload run (2.7 mW at continuous streaming)
-       and the flow builds no tree behind a gate on a lane clock
-     - specification only; the figures come from run Q's power and run N's
-       clock report, and no run tests them
-   * - 40
-     - A frame's last step, a gap cycle, then the next frame's first step: the
-       frame's first step and last block index must load behind the frame
-       records gate
-     - low
-     - Holds. The first step comes with ``frame_open`` low, so the term
-       ``z_valid && !frame_open`` opens the gate, with or without gap cycles.
-       The specification now says so
-     - bench ``ring`` and ``workload`` compare word 14 and each frame's length
-       with the model. About one step in six is followed by a gap cycle, so
-       some frames there start after one, but no run selects the case
-   * - 41
-     - A shadow write refused while an apply is pending: is it "a register is
-       written" in the host register gate's enable?
-     - low
-     - Holds. The refusal is decoded from ``register_write``, which is the
-       enable's term, so ``IRQ_STATUS`` takes ``MODEL_REFUSED``. The table now
-       names ``register_write``
-     - bench ``registers`` (a refused write, ``IRQ_STATUS`` and ``irq``)
-   * - 42
-     - Which edge loads register read data into the gated SPI word, and does an
-       SPI pin reach a gate enable directly?
-     - low
-     - Holds. The word loads at the edge of ``bit_received`` on the eighth bit
-       of the dummy byte or of a word's fourth byte, and ``bit_received`` is in
-       its enable. SPI pins reach enables only through their synchronizers.
-       The specification now says so
-     - register reads in every bench run, bench ``registers`` (burst read);
-       the pin paths were read in the RTL and no check tests them
-   * - 43
-     - A bank access in the first cycle after its gate opens
-     - low
-     - Holds. Every request is itself in the enable, and the output register
-       loads when ``read_in_array`` is set
-     - bench ``fold_read`` (48 host reads swept over a fold, some on its first
-       cycle), ``ring``
-   * - 44
-     - A frame end while the frame records gate closes
-     - low
-     - Holds. ``step_last``, then ``normalizer_waiting`` or ``end_request``,
-       keep the gate open for the frame records and the successor number, and
-       ``align_lost`` or ``z_apply`` for an early end
-     - bench ``workload`` and ``ring`` (normal ends), ``loss_in_fold``,
-       ``disturb`` (loss), ``model_straddle`` (apply)
-   * - 45
-     - A lane reset while the FIFO words stay ungated
-     - low
-     - Holds. A lane reset reaches no gate, and the loss that it causes opens
-       the baseline and frame records gates
-     - bench ``resets`` (each lane reset swept over its lane clock, all four
-       together, lane 0 reset with marked samples in its FIFO). The run checks
-       ``LOSS_CAUSE`` and realignment, and frame contents only after its
-       final ``rst_n``
-   * - 46
-     - A scan shift through gated registers, and the capture after it
-     - low
-     - Holds. ``scan_en`` opens every gate in the shift, and in the capture
-       cycle each gate follows its own enable
-     - shift: the scan shift simulation of the final netlist, not yet run on
-       this RTL. Capture: no test. The scan shift simulation never lowers
-       ``scan_en``, and the RTL run ``scan_enable`` cannot see the group
-       gates
-
-Cases on the leaf gate copies
------------------------------
-
-The tree stage copies each clock gate per group of at most 8 registers within
-80 um (specification, Clock trees). This was read against the specification
-and the flow with cases worked through the tree-stage database of run G9.
-Row 47 changed the flow. Rows 48 to 53 hold at the tree stage or are still
-open. No layout with copies has yet passed the sign-off.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 4 30 8 34 24
-
-   * - #
-     - case
-     - severity
-     - finding and fix
-     - covered by
-   * - 47
-     - The copies' scan enable pins hang on the scan enable nets left from
-       placement. In G9, 50 of them carry more than 8 loads, one
-       ``sg13g2_buf_1`` drives 178 copies and 7 flip-flops over 2,136 um, with
-       a slew of 13.6 ns at slow
-     - medium
-     - The tree stage repaired the enable nets but kept the functional mode's
-       case analysis on ``scan_en``, so its nets were left out. The stage now
-       frees ``scan_en`` for that repair, as placement does. The routing
-       stage's repair would have buffered them after the tree was built
-     - tree run G11; the sign-off's electrical check of the next full run
-   * - 48
-     - A scan shift through copied gates
-     - low
-     - Holds in connection. Every copy has its clock, enable and scan enable
-       joined to the gate's nets
-     - the scan shift simulation of the final netlist (own check
-       ``scan_shift``), which fails on a copy whose scan enable is not held
-   * - 49
-     - The gating checks of copies whose enable comes through a buffer tree
-     - medium
-     - Holds at the tree stage with little margin: in G9 the worst enable
-       setup slack is +0.082 ns at slow (a pair's fold gate), hold +0.974 ns
-       at slow and +0.315 ns at fast
-     - the sign-off's slack check, of the next full run
-   * - 50
-     - The capture cycle right after a shift. ``scan_en`` is a constant in
-       both modes, so its fall at the flip-flops and at the copies' scan
-       enable pins is not timed, and a copy can stay open in the capture
-       cycle while its registers already take their data inputs
-     - low
-     - Open. The tester must lower ``scan_en`` well ahead of the capture
-       edge, as for any scan enable that no mode times
-     - no check
-   * - 51
-     - One RTL gate becomes up to about 20 copies, and the sign-off proves
-       each register's clock against the synthesized netlist
-     - medium
-     - Open. The copies share the gate's clock, enable and scan enable, so
-       each register's gated clock is the same function
-     - the sign-off's equiv check, of the next full run
-   * - 52
-     - The clock skew stage can put a buffer ahead of a copy's clock pin,
-       which lowers the enable hold slack there, and its guard reads only the
-       registers' slacks
-     - low
-     - Open. Only the sign-off times the enable after that stage
-     - the sign-off's slack check, of the next full run
-   * - 53
-     - The 80 um halving leaves many small copies (567 of G9's 2,553 gates
-       clock one register and 479 clock two), each with its own clock pin
-       power
-     - low
-     - Open. G9's estimate (about 49.4 mW) is near the 50.4 mW goal; copies
-       within 120 um (G10) cost 3 mW less and 0.14 ns more spread
-     - the power recovery runs; the sign-off's power check of the next full
-       run
-

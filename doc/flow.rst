@@ -95,15 +95,8 @@ The clock tree stage builds the four lane trees with the tree builder, with
 leaf clusters of at most 8 sinks (the kit's fanout limit binds clock nets
 too) and a buffer every 100 um. The ``core_clk`` tree is built in a second run
 with buffers 300 um apart, because a kit buffer takes about 0.12 ns at the
-slow corner whatever it drives up to that length. Before it, every clock gate
-is copied for each group of at most 8 of its registers within 120 um
-(``CTS_GATE_GROUP``, ``CTS_GATE_SPAN``), each copy placed among its
-registers and driving them through a buffer of its own, and the enable and
-scan enable nets that the copies share are
-buffered (``repair_design``). The copies are then sinks of the core tree in
-place of leaf buffers (leaf gates), so their nets need no tree of their own.
-With groups larger than a leaf cluster, every net behind a gate is named
-instead, since a gated net left out gets no tree. The SRAM clock pins
+slow corner whatever it drives up to that length, and with every net behind a
+clock gate named, since a gated net left out gets no tree. The SRAM clock pins
 are detached first: the tree builder gives macros a shallow tree of their own,
 which clocked the SRAMs about 1.2 ns ahead of the registers (run R3).
 ``flow/clock_balance.tcl`` then balances the tree at the slow corner. It
@@ -125,24 +118,7 @@ leaf evening               Leaf buffers that drive different wire lengths
                            arrive apart. ``-balance_levels`` keeps the
                            number of levels alike across gates, not the
                            delay of the last one.
-leaf gates                 With a gate copy per leaf cluster, gated and
-                           ungated registers sit one stage below the tree's
-                           leaves alike. A register on no gate that is early
-                           gets a buffer stage in place of the gate and its
-                           buffer (up to six passes), and a leaf net that
-                           feeds copies is evened out by its driver's
-                           strength or a faster branch above it. The kit's
-                           clock gates come in strength 1 only, so each copy
-                           drives one buffer among its registers (slew up to
-                           0.33 ns at slow without it, run G9; 0.129 ns with
-                           it, G15), and a copy's registers are held within
-                           120 um. For power, a leaf buffer
-                           that feeds only copies is made an
-                           ``sg13g2_buf_4`` where the slew at the copies
-                           stays within 0.1 ns (run G9).
-gate latency and hubs      Used only with gates larger than a leaf cluster
-                           (``CTS_BALANCE_GATES``), and for the SRAMs.
-                           The builder balances a gated branch coarsely
+gate latency and hubs      The builder balances a gated branch coarsely
                            (``core_clk`` skew of 1.48 ns in R2), and with
                            ``-clk_nets`` it does not balance gated branches at
                            all. Every clock gate and SRAM is fed from the

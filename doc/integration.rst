@@ -150,9 +150,7 @@ TopMetal2 core ring. The timing corners are 1.08 V core and 3.0 V pad supply at
 125 C (slow), 1.20 V and 3.3 V at 25 C (typical), and 1.32 V and 3.6 V at
 -40 C (fast). Run M's sign-off (as run K's) estimates 62.9 mW at the typical corner and
 a static IR drop of 0.55% on ``VDD`` and 0.48% on ``VSS``, against 3% on
-each. These are release 1.1's figures. The group clock gates added after it
-aim at 50.4 mW or less at typical on the same workload; until a release with
-them is signed off, plan the supply for release 1.1's figure.
+each.
 
 Board timing
 ------------

@@ -345,9 +345,7 @@ Clock gates stop the pair arrays while the run is stopped, the divider between
 frames, and each channel's delay-model datapath between updates. A pair's gate
 closes only when its fold engine is idle and has no request outstanding, so a
 loss of alignment during a fold lets the fold and the early-end status write
-complete. Further gates hold register groups between the accesses, events and
-steps that load them without changing what the ports see (see `Clock
-gates`_).
+complete.
 
 Bank schedule
 -------------
@@ -463,24 +461,10 @@ Clock trees
 
 ``core_clk`` enters at the north edge, 936 um from the west die edge. A
 buffered trunk carries it into the core, where one tree serves every register,
-clock gate and SRAM clock pin. Every clock gate takes its clock from this tree
-directly, never from behind another gate, and the lane clocks have no gates.
-Its buffers stand up to 300 um apart, because a
+clock gate and SRAM clock pin. Its buffers stand up to 300 um apart, because a
 kit buffer takes about 0.12 ns at the slow corner whatever it drives up to
-that length. Each clock gate is copied at the tree stage for each group of at
-most 8 of its registers whose clock pins lie within 120 um (x plus y), and
-each copy stands among its registers where a leaf buffer would stand, so that
-the tree's leaves feed the copies and the registers on no gate alike. The
-copies share their gate's enable and ``scan_en`` nets, which are buffered to
-the kit's fanout limit of 8. The kit's clock gates come in strength 1 only,
-so each copy drives one buffer placed among its registers (``sg13g2_buf_4``
-for three registers or more, ``sg13g2_buf_2`` for fewer), which drives them:
-a copy that drove six to eight registers itself gave them up to 0.33 ns of
-slew at slow, against the 150 ps at typical that the sign-off allows (runs
-G9 and G12 to G15 in the record "Power recovery runs"). A register on no gate
-gets a buffer stage in place of a gate's delay where it is early, and the
-tree is balanced at the slow corner so that each SRAM clock pin centres within
-0.05 ns of the registers. Each
+that length. The tree is balanced at the slow corner, so that each clock gate's
+group and each SRAM clock pin centres within 0.05 ns of the registers. Each
 lane clock has a tree of its own inside its lane receiver, with leaf clusters
 of at most 8 sinks within 60 um and a buffer every 100 um, over the capture
 registers at the data pads and the FIFO-write registers near the clock pad.
@@ -535,202 +519,6 @@ lane hold slack (worst lane)        0.635 (N); 0.194 (R6);           0.261 (N); 
 lane data-bit spread (worst lane),  0.412 (N); 0.873 (R6);           0.336 (N); 0.552 (R6);
 on the gate's arcs                  0.430 (C, tree)                  0.343 (C, tree)
 ==================================  ===============================  ===============================
-
-Clock gates
-~~~~~~~~~~~
-
-Every clock gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
-clocked by ``core_clk``. Its latch takes the OR of the gate's enable and
-``scan_en`` while the clock is low, so an enable that is high in a cycle lets
-the rising edge at the end of that cycle through. Two kinds of gate are used.
-The 44 unit gates stop whole units:
-
-===================================  =====  =====================================================
-gate                                 count  open in a cycle in which
-===================================  =====  =====================================================
-pair array (``u_clock_gate``)        6      the run is active, in the two cycles after it, while
-                                            ``end_request`` is set or the fold engine is busy
-normalizer (``u_clock_gate``)        1      ``start`` or ``done`` is set or the divider is not
-                                            idle
-delay-model operands, sums, active   37     the shared adder is busy, a load, apply or update is
-and shadow registers                        due, the channel's half sum is ready, or the host
-                                            writes that shadow register
-===================================  =====  =====================================================
-
-Many registers behind these gates, such as the delay models' shadow and
-active registers, have no load condition of their own, so a closed gate is
-what holds them.
-
-The 28 group gates each serve one group of registers that hold their value
-for most cycles. Every register behind them keeps the load condition
-that it had without the gate, and its gate is open at every edge at which that
-condition holds. Where a register has no load condition (it loads at every
-edge), nothing reads it before an open edge has loaded the value that it would
-have held without the gate. Every group gate is also open while
-the core reset is asserted, because in simulation a reset that is low from
-time zero reaches a register only at a clock edge.
-
-========================================  =====  ==========  ==================================================
-gate                                      count  registers   open in a cycle in which
-========================================  =====  ==========  ==================================================
-bank access (``u_access_gate``)           6      220 each    a fold, normalizer or host access waits
-                                                             (``select_enable``), the normalizer or the host
-                                                             requests this bank, or a read was launched into
-                                                             the SRAM at the last edge (``read_in_array``)
-pair fold (``u_fold_gate``)               6      197 each    frame control's ``block_last`` or
-                                                             ``end_request`` is set, a fold starts, or the fold
-                                                             engine writes a lag word
-frame records (``u_event_gate``)          1      735         the block's last step is due (``step_last``), a
-                                                             step arrives with no frame open, ``align_lost``,
-                                                             ``z_apply``, ``z_marker``, ``end_request``,
-                                                             ``normalizer_waiting``, ``normalizer_done`` or
-                                                             ``claim_pending`` is set, or a marker probe is
-                                                             in its last stage
-host registers (``u_status_gate``)        1      106         ``register_write`` is set (a write to any
-                                                             address), or ``align_gained``,
-                                                             ``align_lost``, ``ring_overrun`` or
-                                                             ``frame_ready`` is set
-SPI word (``u_word_gate``)                1      64          a bank word arrives for the host, or a rising
-                                                             ``spi_sclk`` is seen while selected
-host read data (``u_host_data_gate``)     1      64          a bank answers a host read, or the read named a
-                                                             pair above 5
-baseline (``u_step_gate``)                4      60 each     a step is taken or ``align_lost`` is set
-delay-line stages (``u_stage_gate``)      4      222 each    any of the step, base, read and access stages
-                                                             holds a step
-interpolator stages (``u_stage_gate``)    4      190 each    any of the access, word and product stages holds
-                                                             a step
-========================================  =====  ==========  ==================================================
-
-The groups are these. Each bank gates its normalizer request fields, the host
-read address, the launch address and data and the SRAM output register, and
-keeps the request flags, ``launch_enable``, the launch write flag and the read
-tracking flags on the free clock (the write flag drives the SRAM's write
-enable, which the SRAM's power model charges at every clock edge while it is
-high, so it falls after each write as before). Each pair gates its copies of frame
-control's fold and end fields and its fold buffer. Frame control gates the
-frame number and its successor, the block count, the frame's first step and
-last block index, the fold and end fields, the normalizer job, the claimed frame,
-the finished flags, ``FRAME_DONE``, the marker frame, ``SUSPECT_FRAME`` and
-``MARK_CYCLE``, and keeps the run state, the step counters, the block step,
-``frame_open`` and every one-bit control on the free clock. The host register
-gate serves ``CONTROL``, ``FRAME_LENGTH``, ``FRAME_ACK``, ``IRQ_ENABLE``,
-``LOSS_CAUSE``, ``RING_OVERRUNS`` and ``IRQ_STATUS``. A shadow-model write
-that is refused while an apply is pending still sets ``register_write``, and
-``MODEL_REFUSED`` is decoded from that strobe, so the gate is open at the edge
-at which ``IRQ_STATUS`` takes the event. Each delay line gates
-every stage register except the valid flags, the marker flag and the SRAM
-enables, and each interpolator gates every register except its product-stage
-valid flag.
-
-A gated register therefore does the following in each mode:
-
-==================================  ===========================================================
-mode                                a register behind a group gate
-==================================  ===========================================================
-``func``, enable high               loads under its own condition, as without the gate
-``func``, enable low                holds; where this differs from the value without the
-                                    gate, nothing reads it until an open edge reloads it
-reset (core reset asserted)         cleared at once; the gate is open
-``shift`` (``scan_en`` high)        the gate is open, and the register shifts its scan input
-                                    at every edge like an ungated one
-capture (``scan_en`` low)           as in ``func``
-RTL with ``scan_en`` high           the gate is open, and the register loads under its own
-                                    condition, so nothing changes at the ports
-==================================  ===========================================================
-
-You can check the cases where a gate opens or closes against these rules:
-
-* An access in the first cycle after a bank's gate opens. A fold, normalizer
-  or host request is itself in the enable, so the request fields and
-  ``host_pending_address`` load at the edge at which the request is first
-  seen, and the launch address and data load at the same edge as
-  ``launch_enable`` and the write flag. The
-  output register loads at the edge after the SRAM read, when
-  ``read_in_array`` is set. The array output after a write is not taken, and
-  no requester reads it.
-* A frame end while the frame records gate closes. At the frame's last step
-  ``step_last`` is high, so the normalizer job, the frame number and the block
-  count load at that edge. In the next cycle ``normalizer_waiting`` (or
-  ``end_request`` after an early end) is high, so the frame number's successor
-  follows. An early end from a loss or an apply is covered by ``align_lost``
-  and ``z_apply`` in the cycle of the end. The next frame's first step comes
-  with ``frame_open`` low, whether it follows the last step at once or after
-  gap cycles, so the term for a step with no frame open holds and the frame's
-  first step and last block index load at its edge. The pair copies take the new fold
-  and end fields in the cycle after ``block_last`` or ``end_request``, as
-  before, and each pair's fold engine stays on its array gate.
-* Steps with gaps. The front-end gates open one cycle ahead of each stage that
-  receives a step, so a gap of one cycle between steps leaves them open. They
-  close only when four cycles (delay line) or three cycles (interpolator) pass
-  without a step, and the registers then hold values that only non-valid
-  stages would have read.
-* A register read over SPI. The SPI word takes bits [23:0] of the register
-  read data, and the free-running ``transmit_byte`` takes bits [31:24], at
-  the ``core_clk`` edge that ends the cycle in which ``bit_received`` marks the
-  eighth rising ``spi_sclk`` of the dummy byte or of a data word's fourth byte.
-  That is the third rising edge of ``core_clk`` after ``spi_sclk`` rises at
-  the pin, and ``bit_received`` is in the gate's enable. No SPI pin reaches a
-  gate enable except through its synchronizer. ``spi_sclk`` and ``spi_cs_n``
-  enter ``bit_received`` from the second synchronizer stages (with
-  ``sclk_previous`` and ``armed``), ``spi_mosi`` reaches no enable, and the
-  host register and host data gates take ``register_write``, ``host_read``
-  and ``host_pair`` from registers of the SPI slave and the back end.
-* A lane reset. It does not reach any gate. The loss of alignment that it
-  causes sets ``align_lost``, which opens the baseline and frame records gates
-  for the restart and the early end.
-* Scan shift. ``scan_en`` opens every gate, so every chain shifts through the
-  gated registers. A gate whose test enable is left open or on a net that is
-  low in the shift would stop its registers whenever its enable is low, and
-  the scan shift simulation of the final netlist would fail on that chain.
-  That simulation holds ``test_mode`` high with ``scan_en``, so it passes a
-  test enable on ``test_mode``. The floorplan check therefore traces
-  ``scan_en`` from its pad through buffers and misses unless every gate's
-  ``SCE`` is on it.
-* The capture after a shift. ``scan_en`` falls and each gate follows its own
-  enable from the next low phase of the clock, as in ``func``.
-
-Every enable is timed as a clock-gating setup check at the gate's ``CLK``
-pin. The tree centres each group's leaves on the other registers, so the
-gate's ``CLK`` pin sees the edge earlier than the register that launches the
-enable, by the gate's own delay and the buffer levels behind it (about 0.3 to
-0.5 ns at the slow corner). The latch's setup at ``GATE`` is about 0.1 to
-0.3 ns at the slow corner for the slews of the tree. An enable path from a
-register to a gate therefore has 8.51 - 0.25 - (0.3 to 0.5) = 7.76 to 7.96 ns,
-less the latch's setup and OCV, for the launching register, the logic and the
-wire. This is 0.4 to 0.8 ns less than a register-to-register path. The
-longest enables are these:
-
-===============================  ==================================================
-enable                           path
-===============================  ==================================================
-``select_enable`` of a bank      from the pair's fold engine state and the bank's
-                                 request registers, through the request select
-                                 that ended R6's worst paths, to the bank's gate
-``normalizer_request``,          from the normalizer and the back end's host logic
-``host_request``                 to the gates of all six banks, across the die
-``block_last``, ``end_request``  from frame control to the fold gates of all six
-                                 pairs
-===============================  ==================================================
-
-No layout of this RTL has been built yet, so these paths have not been timed.
-The clock-gating setup slack after the tree is to be reported by the
-tree-stage runs of the first layout of this RTL.
-
-Each gate's enable also takes the core reset. In ``func`` that is the output
-of the core's reset synchronizer. With ``test_mode`` high it is ``rst_n`` from
-its pad, and in the shift mode ``scan_en`` holds every gate open.
-
-The lane FIFO words are not gated. The four FIFOs hold 64 words of 9 bits
-(576 registers), which draw about 1.8 mW with their leaf buffers in the
-workload run (run Q), in which the lanes stream for about a third of the
-cycles. A gate per word would serve only 9 registers. A gate per half FIFO
-would save about half of that power, about 0.9 mW in the workload run and
-about 2.7 mW at continuous streaming, which is small against the group gates'
-share. The flow also builds no tree behind a gate on a lane clock, because
-the lane trees are built from the lane pads' nets alone and a gated net that
-the tree builder is not given gets no tree. Lane skew does not decide it. The
-worst lane skew in run N was 0.087 ns at the slow corner against the target
-of 0.5 ns, which leaves room for a gate's delay.
 
 Resets
 ~~~~~~
@@ -1048,20 +836,6 @@ while ``spi_cs_n`` is high, in place of        tristate pad's own 0.25 pF), whil
 ``sg13g2_IOPadTriOut16mA``.                    tristate and bidirectional pads' delay
                                                tables end at 10 pF. The plain 16 mA
                                                pad's tables reach 15 pF.
-28 group clock gates hold the bank access      Run Q draws 62.97 mW at the typical
-registers, the pairs' copies and fold          corner with the workload run's
-buffers, frame control's frame records, the    activity, against a target of 50.4 mW.
-host registers, the SPI word, the host read    Its power breakdown puts 29.6 mW at the
-data, and each channel's baseline, delay-line  clock pins of the 9,977 registers, most
-stages and interpolator stages between the     of which hold their value in most
-cycles that load them (see `Clock gates`_).    cycles, and its per-instance power
-Each bank adds ``read_in_array`` and each      12.6 mW in the leaf buffers that clock
-interpolator ``product_valid``, which open     them. The gated groups hold 5,359
-their gates.                                   registers with 22.9 mW at their clock
-                                               pins and 9.1 mW of leaf buffers. Their
-                                               gates are open 0.04% to 32.5% of the
-                                               workload's core cycles (RTL
-                                               simulation).
 =============================================  ==========================================
 
 The host's request was already held at the bank, so the host's wait and read
@@ -1072,24 +846,6 @@ these changes, with the normalizer's carry chains mapped to a prefix tree,
 ``make check-outline`` measures 1,042,344 um² of cells (64,219 um² more than
 the frozen RTL) and 52.76% of the core, inside 52% within one point with 0.24
 points left.
-
-The clock gates change no port in any cycle, and the testbench passes
-unchanged. They add 28 gates, 10 flip-flops and their enables, and ``make
-check-outline`` measures 1,044,262 um² of cells and 52.80% of the core, with
-0.20 points left. From run Q's power and the open fractions of the gates in
-the workload run, they take about 26.5 mW of register clock-pin and
-leaf-buffer power off the 62.97 mW, before the power of the gates themselves and of the tree
-branches that feed them, about 2 mW at run Q's cost per gate. This estimate
-stands until a layout of this RTL has been built and measured.
-
-The power target of 50.4 mW applies to the sign-off's power figure, which
-averages the final netlist's power over the whole workload run at the typical
-corner (1.38 ms in run Q, of which the lanes stream for about 450 us). It
-does not bound the power while the lanes stream. Most of the front-end gates'
-share comes from the part of the workload run after the streams end (two
-thirds of its cycles), so at continuous streaming the same count gives about
-15 mW, and a chip that streams all the time can draw more than 50.4 mW. The
-power over a streaming window alone has not been measured.
 
 Scan
 ----
@@ -1110,11 +866,10 @@ the chip ``scan_en`` also switches every flip-flop to its scan input, so the
 chains shift and the functional state is lost. You must reset the chip with
 ``rst_n`` after ``scan_en`` has been high.
 
-The RTL has no chains, and there a register behind a unit gate loads its
-functional input at every edge while ``scan_en`` is high. The delay models
-show this at the ports. When no step is taken, the shared update adder keeps
-adding the low 25 bits of channel 0's ``D`` and ``V >>> 8``, and of its ``V``
-and ``2 A``.
+The RTL has no chains, and there a gated register loads its functional input
+at every edge while ``scan_en`` is high. The delay models show this at the
+ports. When no step is taken, the shared update adder keeps adding the low
+25 bits of channel 0's ``D`` and ``V >>> 8``, and of its ``V`` and ``2 A``.
 Every channel's active ``D`` and ``V`` are loaded from these sums, clamped and
 saturated as at an update, and every shadow register and active ``A`` load the
 write data of the register file. If channel 0's active ``V`` is 0, the low
@@ -1122,10 +877,3 @@ write data of the register file. If channel 0's active ``V`` is 0, the low
 last host transaction was a register write of 0, every ``DELAY_NOW`` and every
 shadow register therefore reads 0 once ``scan_en`` has been high for four core
 cycles.
-
-A register behind a group gate keeps its own load condition, so in the RTL
-``scan_en`` changes nothing that it holds (see `Clock gates`_). The extra
-bench run ``scan_enable`` therefore sees only the delay models' gates. The
-connection of every gate's test enable to ``scan_en`` is checked on the placed
-database by the floorplan check, and the shift through every gated register
-by the scan shift simulation of the final netlist.

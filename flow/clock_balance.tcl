@@ -29,101 +29,6 @@ proc detach_sram_clocks {net} {
   return $pins
 }
 
-# Split the loads of a clock gate by location
-# Returns lists of at most size loads, whose pins span at most span_um in x
-# plus y, cut along the longer side each time. The span bounds the wire that
-# a copy of the gate drives: the kit's only clock gates are of strength 1.
-proc split_by_location {loads size {span_um 1e9}} {
-  set xs [lmap iterm $loads {lindex [iterm_location $iterm] 0}]
-  set ys [lmap iterm $loads {lindex [iterm_location $iterm] 1}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 1 || ([llength $loads] <= $size && $dx + $dy <= $span_um * 1000)} {
-    return [list $loads]
-  }
-  set axis [expr {$dx >= $dy ? 0 : 1}]
-  set sorted [lsort -integer -command [list compare_distance $axis 0] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span_um] \
-    [split_by_location [lrange $sorted $half end] $size $span_um]]
-}
-
-# Clone the clock gates that clock large groups
-# A gate that clocks a few hundred registers spread over a unit gets a deep
-# subtree of its own, which must then be fed far ahead of the register tree.
-# Each group of nearby registers gets a copy of the gate placed among them, so
-# that every gated subtree stays shallow. The copies share the gate's clock,
-# enable and test enable.
-proc clone_clock_gates {root_net size} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_slgcp_1]
-  set clones 0
-  foreach iterm [net_loads $root_net] {
-    set gate [$iterm getInst]
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set parts [split_by_location [net_loads $gated_net] $size $::env(CTS_GATE_SPAN)]
-    set index 0
-    # The gate itself keeps the first group and moves among its registers.
-    if {[llength $parts] > 1 && [$gate getPlacementStatus] ne "FIRM" && [$gate getPlacementStatus] ne "FIXED"} {
-      lassign [free_location {*}[centroid [lindex $parts 0]]] x y
-      $gate setLocation $x $y
-    }
-    foreach part [lrange $parts 1 end] {
-      set name [$gate getName]_clone_[incr index]
-      set clone [odb::dbInst_create $block $master $name]
-      lassign [free_location {*}[centroid $part]] x y
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
-      foreach pin {CLK GATE SCE} {
-        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set output [odb::dbNet_create $block ${name}_clk]
-      $output setSigType CLOCK
-      [$clone findITerm GCLK] connect $output
-      foreach load $part {
-        $load disconnect
-        $load connect $output
-      }
-      incr clones
-    }
-    lassign [free_location {*}[centroid [lindex $parts 0]]] x y
-    $gate setLocation $x $y
-  }
-  puts "clock_balance: $clones clock gate copies for groups of at most $size registers"
-  return $clones
-}
-
-# Drive each gate copy's registers through a buffer
-# The kit's clock gates are of strength 1. A copy that drove its registers
-# itself gave them up to 0.33 ns of slew at slow with six to eight of them
-# (run G9: 687 of 2,553 copies over the ECO's 0.17 ns, which stands for the
-# sign-off's 150 ps at typical), and its delay grew with the span of its
-# group. Each copy now drives one buffer placed among its registers, an
-# sg13g2_buf_4 for three registers or more and an sg13g2_buf_2 for fewer, so
-# that every gated group has the same two stages. The buffer switches only in
-# the cycles that the gate lets through.
-proc buffer_gate_copies {root_net} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach iterm [net_loads $root_net] {
-    set gate [$iterm getInst]
-    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set loads [net_loads $gated_net]
-    if {[llength $loads] == 0} continue
-    set master [expr {[llength $loads] >= 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
-    set name clkgate_buf_[incr count]
-    set input [odb::dbNet_create $block ${name}_in]
-    $input setSigType CLOCK
-    [$gate findITerm GCLK] disconnect
-    [$gate findITerm GCLK] connect $input
-    create_buffer $name $master [centroid $loads] $input $gated_net
-  }
-  puts "clock_balance: $count clock gates drive their registers through a buffer"
-  return $count
-}
-
 # List the nets behind the clock gates on a net
 proc gated_clock_nets {net} {
   set nets {}
@@ -200,29 +105,6 @@ proc register_pins {iterms} {
     set inst [$iterm getInst]
     if {![$inst isBlock] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
       lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
-# Whether every clock gate drives its registers directly
-# With gate copies of at most one leaf cluster each (CTS_GATE_GROUP no larger
-# than CTS_CLUSTER_SIZE), a gate stands where a leaf buffer would, and the
-# registers behind it count with the register tree.
-proc leaf_gates {} {
-  return [expr {$::env(CTS_GATE_GROUP) <= $::env(CTS_CLUSTER_SIZE)}]
-}
-
-# The register clock pins below a net, through leaf clock gates
-proc tree_register_pins {net} {
-  set sinks [lindex [walk_clock_tree $net] 1]
-  set pins [register_pins $sinks]
-  if {[leaf_gates]} {
-    foreach iterm $sinks {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend pins {*}[register_pins [lindex [walk_clock_tree [[$inst findITerm GCLK] getNet]] 1]]
-      }
     }
   }
   return $pins
@@ -474,12 +356,6 @@ proc clock_trunk {root_net} {
     lappend nets $net
   }
   set nets [lrange $nets 0 end-1]
-
-  # Take the pad's net alone where the tree branches at its first buffer
-  # This happens when the gates keep the builder's own branches.
-  if {[llength $nets] == 0 && [llength [net_loads $root_net]] == 1} {
-    set nets [list $root_net]
-  }
   if {[llength $nets] == 0} {
     error "clock_balance: no trunk below [$root_net getName]"
   }
@@ -551,43 +427,22 @@ proc balance_core_clock {root_net sram_pins tolerance} {
     estimate_parasitics -placement
   }
 
-  # Weaken the leaf buffers that feed gate copies
-  # With leaf gates the tree's leaf buffers drive gate copies' clock pins
-  # (about 5 fF each) within a cluster, and the tree builder's sg13g2_buf_8
-  # there takes about twice the internal power of an sg13g2_buf_4. Each such
-  # buffer becomes an sg13g2_buf_4 where the slew at its loads stays within
-  # 0.1 ns at slow, and goes back where it does not; the passes below even out
-  # the arrivals that this moves.
-  if {[leaf_gates]} {
-    lighten_leaves $root_net 0.1
-    estimate_parasitics -placement
-  }
-
   # Even out the leaves
-  # With leaf gates a register on the register tree can lack most of the
-  # delay of a gate and its buffer, and each pass adds at most one stage, so
-  # there are up to six passes (four left registers 0.4 ns early in G12); a
-  # gate copy's own buffer is not evened out.
-  set passes [expr {[leaf_gates] ? {1 2 3 4 5 6} : {1 2}}]
-  foreach pass $passes {
+  foreach pass {1 2} {
     set changes [lrange [equalize_tree $root_net 0.06 clkleaf_${pass}_0] 1 end]
     set index 0
-    foreach gate [expr {[leaf_gates] ? {} : $gates}] {
+    foreach gate $gates {
       set gate_changes [lrange [equalize_tree [[$gate findITerm GCLK] getNet] 0.06 clkleaf_${pass}_[incr index]] 1 end]
       set changes [lmap a $changes b $gate_changes {expr {$a + $b}}]
     }
     puts [format "clock_balance: leaves, pass %d: %d buffers added, %d made weaker, %d branches made faster" $pass {*}$changes]
     detailed_placement
     estimate_parasitics -placement
-    if {[tcl::mathop::+ {*}$changes] == 0} break
   }
 
   # Measure each gate's own latency
-  # With CTS_BALANCE_GATES at 0 the gates keep the branches that the tree
-  # builder gave them, and only the SRAMs get feeds and tails.
-  set balanced_gates [expr {$::env(CTS_BALANCE_GATES) ? $gates : {}}]
   set consumers [dict create]
-  foreach gate $balanced_gates {
+  foreach gate $gates {
     set pins [register_pins [lindex [walk_clock_tree [[$gate findITerm GCLK] getNet]] 1]]
     set clock_pin [$gate findITerm CLK]
     dict set consumers [$gate getName] [dict create inputs [list $clock_pin] pins $pins \
@@ -603,8 +458,8 @@ proc balance_core_clock {root_net sram_pins tolerance} {
   }
 
   # Remove the tree that the builder gave the gates
-  set gate_buffers [expr {[llength $balanced_gates] ? [gate_tree_buffers $root_net $balanced_gates] : {}}]
-  foreach gate $balanced_gates {
+  set gate_buffers [gate_tree_buffers $root_net $gates]
+  foreach gate $gates {
     [$gate findITerm CLK] disconnect
   }
   set nets [lmap inst $gate_buffers {[$inst findITerm X] getNet}]
@@ -637,7 +492,7 @@ proc balance_core_clock {root_net sram_pins tolerance} {
     lassign [iterm_location $driver] x y
     lappend trunk_sources [list $net [pin_arrival $driver] $x $y [llength [net_loads $net]]]
   }
-  set target [midrange [tree_register_pins $root_net]]
+  set target [midrange [register_pins [lindex [walk_clock_tree $root_net] 1]]]
   set shortfall 0.0
   foreach hub $hubs {
     set earliest [earliest_feed $trunk_sources [dict get $hub x] [dict get $hub y]]
@@ -652,7 +507,7 @@ proc balance_core_clock {root_net sram_pins tolerance} {
   # Build a feed to each hub
   # A trunk net may take four feeds, since the far gates have no other early
   # source.
-  set target [midrange [tree_register_pins $root_net]]
+  set target [midrange [register_pins [lindex [walk_clock_tree $root_net] 1]]]
   set sources [feed_sources $root_net]
   set used [dict create]
   foreach net $trunk {
@@ -680,7 +535,7 @@ proc balance_core_clock {root_net sram_pins tolerance} {
   set rounds 10
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set target [midrange [tree_register_pins $root_net]]
+    set target [midrange [register_pins [lindex [walk_clock_tree $root_net] 1]]]
     set worst 0.0
     set rebuild {}
     dict for {name consumer} $consumers {
@@ -861,39 +716,6 @@ proc split_net {net name} {
   create_buffer $name [[$driver_inst getMaster] getName] [centroid $far] $source $output
 }
 
-# Weaken leaf buffers whose loads are all clock gates
-proc lighten_leaves {root_net slew_limit} {
-  set weak [[ord::get_db] findMaster sg13g2_buf_4]
-  set swapped {}
-  foreach inst [lindex [walk_clock_tree $root_net] 0] {
-    set master [$inst getMaster]
-    if {[$master getName] ne "sg13g2_buf_8"} continue
-    set loads [net_loads [[$inst findITerm X] getNet]]
-    set gates 1
-    foreach load $loads {
-      if {[[[$load getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
-        set gates 0
-        break
-      }
-    }
-    if {!$gates || [llength $loads] == 0} continue
-    $inst swapMaster $weak
-    lappend swapped [list $inst $master $loads]
-  }
-  estimate_parasitics -placement
-  set kept 0
-  foreach entry $swapped {
-    lassign $entry inst master loads
-    set slew [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [sta_pin $iterm] slew_max}]]
-    if {$slew > $slew_limit} {
-      $inst swapMaster $master
-    } else {
-      incr kept
-    }
-  }
-  puts "clock_balance: [llength $swapped] leaf buffers feeding gates tried as sg13g2_buf_4, $kept kept"
-}
-
 # Even out the leaves of one tree
 # A net whose registers see a slow edge is split. Registers that hang on an
 # inner net of the tree get a buffer of their own, since they are a level
@@ -904,7 +726,7 @@ proc equalize_tree {net tolerance prefix} {
   set block [ord::get_db_block]
   lassign [walk_clock_tree $net] buffers sinks
   set registers [register_pins $sinks]
-  set center [median [lmap iterm [tree_register_pins $net] {pin_arrival $iterm}]]
+  set center [median [lmap iterm $registers {pin_arrival $iterm}]]
   set by_net [dict create]
   foreach iterm $registers {
     dict lappend by_net [[$iterm getNet] getName] $iterm
@@ -927,10 +749,7 @@ proc equalize_tree {net tolerance prefix} {
       continue
     }
     set others [expr {[llength [net_loads $leaf_net]] - [llength $pins]}]
-    # With leaf gates, the registers on the register tree lack the gate's
-    # stage: one that is early by more than a weaker buffer can make up gets
-    # a stage of its own.
-    if {$others > 0 || ([leaf_gates] && $arrival < $center - 2 * $tolerance)} {
+    if {$others > 0} {
       if {$arrival < $center - $tolerance} {
         foreach cluster [cluster_pins $pins 60000 8] {
           set output [odb::dbNet_create $block ${prefix}_[incr index]]
@@ -955,37 +774,6 @@ proc equalize_tree {net tolerance prefix} {
       }
     } elseif {$arrival > $center + $tolerance} {
       dict lappend late [[[$driver_inst findITerm A] getNet] getName] [$driver_inst findITerm A]
-    }
-  }
-  # With leaf gates, even out the leaf nets that feed gates as well: a net
-  # whose gates' registers are early gets a weaker driver where it drives no
-  # register itself, and one whose registers are late asks for a faster
-  # branch above it.
-  if {[leaf_gates]} {
-    set gated_by_net [dict create]
-    foreach iterm $sinks {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-      dict lappend gated_by_net [[$iterm getNet] getName] \
-        {*}[register_pins [lindex [walk_clock_tree [[$inst findITerm GCLK] getNet]] 1]]
-    }
-    dict for {net_name pins} $gated_by_net {
-      if {[llength $pins] == 0} continue
-      set leaf_net [$block findNet $net_name]
-      set driver_inst [[net_driver $leaf_net] getInst]
-      if {![is_clock_buffer $driver_inst]} continue
-      set arrival [midrange $pins]
-      set slew [get_property [sta_pin [net_driver $leaf_net]] slew_max]
-      if {$arrival < $center - $tolerance && $slew < 0.08 && ![dict exists $by_net $net_name]} {
-        set master [[$driver_inst getMaster] getName]
-        set weaker [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
-        if {[dict exists $weaker $master]} {
-          $driver_inst swapMaster [[ord::get_db] findMaster [dict get $weaker $master]]
-          incr weakened
-        }
-      } elseif {$arrival > $center + $tolerance} {
-        dict lappend late [[[$driver_inst findITerm A] getNet] getName] [$driver_inst findITerm A]
-      }
     }
   }
   dict for {parent_name leaf_inputs} $late {
@@ -1088,16 +876,10 @@ proc report_core_groups {root_net} {
   }
   report_arrivals "core_clk registers on the main tree" $registers
   report_arrivals "core_clk SRAM clock pins" $srams
-  # A gate's copies are reported together, under the gate's name.
-  set groups [dict create]
-  foreach gate $gates {
+  foreach gate [lsort -command compare_names $gates] {
     set pins [register_pins [lindex [walk_clock_tree [[$gate findITerm GCLK] getNet]] 1]]
-    regsub {_clone_[0-9]+$} [$gate getName] {} name
-    regsub {^u_core\.u_(front|back)\.(.*)\.u_cell$} $name {\2} label
-    dict lappend groups [string map {\\ ""} $label] {*}$pins
-  }
-  foreach label [lsort [dict keys $groups]] {
-    report_arrivals $label [dict get $groups $label]
+    regsub {^u_core\.u_(front|back)\.(.*)\.u_cell$} [$gate getName] {\2} label
+    report_arrivals [string map {\\ ""} $label] $pins
   }
 }
 

@@ -22,24 +22,6 @@ source [file dirname [info script]]/clock_balance.tcl
 set core_root [pad_output_net core_clk]
 set sram_pins [detach_sram_clocks $core_root]
 
-# Clone the clock gates
-# Each copy of a gate shares the gate's enable and scan enable nets, which
-# then exceed the kit's fanout limit of 8 and are buffered here, so that the
-# gating checks are timed on the nets that will be built. The scan enable is
-# freed for this, because its case analysis would leave its nets unrepaired.
-clone_clock_gates $core_root $::env(CTS_GATE_GROUP)
-if {[leaf_gates]} {
-  buffer_gate_copies $core_root
-}
-global_connect
-detailed_placement
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-read_constraints $::env(SDC_FUNC)
-global_connect
-detailed_placement
-
 # Build the lane trees
 # The kit's fanout limit of 8 binds clock nets too, so a leaf cluster holds at
 # most 8 sinks. Long-wire repair is left to the core tree's run, since here
@@ -63,14 +45,10 @@ clock_tree_synthesis {*}$tree_options \
 # closer buffers only add insertion delay. The first run leaves its wire unit
 # set, which stops a second run (CTS-0065), and a second run crashes placing
 # dummy loads, so the core tree is built without them. Every gated net is
-# named, since a net that is left out gets no tree, unless each gate copy
-# drives its registers directly (leaf gates: CTS_GATE_GROUP no larger than
-# CTS_CLUSTER_SIZE), where the copies are sinks of the core tree.
+# named, since a net that is left out gets no tree.
 set core_nets [list [$core_root getName]]
-if {![leaf_gates]} {
-  foreach net [gated_clock_nets $core_root] {
-    lappend core_nets [$net getName]
-  }
+foreach net [gated_clock_nets $core_root] {
+  lappend core_nets [$net getName]
 }
 cts::reset_wire_segment_distance_unit
 cts::reset_branching_point_buffers_distance

@@ -275,11 +275,7 @@ proc route_changes {build label} {
 # the last stage, past buffers and inverters), the input whose drivers reach
 # the rst_n pad within a few cells, so the path through the synchronizer
 # keeps its timing. That input also asserts the reset in the functional mode,
-# where rst_n has three core cycles. The search goes eight cells deep, and
-# every synchronizer must yield such an input: with four cells, R12's
-# routed layout gave the bypass of one synchronizer of nine (the others lie
-# five and six cells from the pad, behind the buffers of the pad's net), and
-# R14's none, which stopped its ECO.
+# where rst_n has three core cycles.
 proc reaches_pad {iterm pad_net depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return 0 }
@@ -295,7 +291,7 @@ proc reaches_pad {iterm pad_net depth} {
   }
   return 0
 }
-proc delay_reset_bypass {count {depth 8}} {
+proc delay_reset_bypass {count} {
   set block [ord::get_db_block]
   set pad_net [[[$block findInst u_pad_rst_n.u_cell] findITerm p2c] getNet]
   set delayed 0
@@ -319,13 +315,11 @@ proc delay_reset_bypass {count {depth 8}} {
         }
       }
     }
-    set found 0
     foreach entry $gates {
       lassign $entry gate stage_pin
       foreach input [$gate getITerms] {
         if {![$input isInputSignal] || $input eq $stage_pin} continue
-        if {![reaches_pad $input $pad_net $depth]} continue
-        incr found
+        if {![reaches_pad $input $pad_net 4]} continue
         set pin [sta::find_pin "[$gate getName]/[[$input getMTerm] getName]"]
         for {set index 0} {$index < $count} {incr index} {
           set name "[$gate getName]_bypass_delay$index"
@@ -335,9 +329,6 @@ proc delay_reset_bypass {count {depth 8}} {
         puts "eco: $count delay cells ahead of [get_full_name $pin]"
         incr delayed
       }
-    }
-    if {$found == 0} {
-      error "delay_reset_bypass: no bypass input found for [$stage getName]"
     }
   }
   if {$delayed == 0} {

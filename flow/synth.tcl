@@ -69,19 +69,7 @@ select -assert-min 1 {t:$alu} a:src=*delay_model.sv* %i
 techmap -map +/techmap.v -map +/choices/han-carlson.v a:src=*delay_model.sv*
 techmap
 opt -fast -keepdc
-# Frame control's cells skip the generic ABC pass
-# That pass restructures for area and had turned the prefix tree of the
-# 48-bit step counter increment back into a chain: the synthesized netlists
-# of release 1.1 and of the gated RTL both ran step_next[1] to step_next[47]
-# through a chain of about 55 NAND, NOR and inverter stages and as many
-# buffers (data arrival 11.95 and 12.62 ns at slow, OpenSTA on the
-# synthesized netlist with ideal clocks and no wires), and placement of the
-# gated RTL read -0.934 ns there (run R12). Mapped by the Liberty pass
-# straight from the prefix tree, the same path takes 11 cells (data arrival
-# 1.88 ns on the same measure), for 0.6% more synthesized cell area and a
-# scan netlist utilization of 52.84% against 52.79% (runs R14 and R13).
-select -assert-min 1 a:src=*frame_ctrl.sv*
-abc a:src=*frame_ctrl.sv* %n
+abc
 opt -fast -keepdc
 
 # Remove flops that never leave their reset value

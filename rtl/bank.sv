@@ -5,7 +5,6 @@ module bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        fold_request,
   input  logic        fold_write,
   input  logic [8:0]  fold_address,
@@ -44,8 +43,6 @@ module bank #(
   logic        normalizer_read_in_array;
   logic        host_read_launched;
   logic        host_read_in_array;
-  logic        read_in_array;
-  logic        access_clk;
   logic [63:0] sram_read_data;
 
   // Hold one normalizer request until served
@@ -61,24 +58,10 @@ module bank #(
     end
   end
 
-  // Gate the access registers between accesses
-  // The request fields, the launch address and data and the output register
-  // are read only while a requester asks for the bank, an access waits or a
-  // read is in the array. The flags that track requests stay on the free
-  // clock.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_access_gate (
-    .clk       (clk),
-    .enable    (select_enable || normalizer_request || host_request || read_in_array || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (access_clk)
-  );
-
-  // Register the request fields without a load condition
+  // Register the request fields without an enable
   // The normalizer holds them until it sees the acceptance, which comes after
   // the grant, so the registers match the request whenever it is pending.
-  always_ff @(posedge access_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       normalizer_pending_write   <= 1'b0;
       normalizer_pending_address <= '0;
@@ -93,19 +76,13 @@ module bank #(
   // Hold one host request until served
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_pending <= 1'b0;
-    end else if (host_request) begin
-      host_pending <= 1'b1;
-    end else if (host_grant) begin
-      host_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      host_pending         <= 1'b0;
       host_pending_address <= '0;
     end else if (host_request) begin
+      host_pending         <= 1'b1;
       host_pending_address <= host_address;
+    end else if (host_grant) begin
+      host_pending <= 1'b0;
     end
   end
 
@@ -129,26 +106,15 @@ module bank #(
   end
 
   // Launch the access from registers at the pins
-  // The SRAM reads the access fields only with launch_enable, which stays on
-  // the free clock so that it falls after each access. The write flag stays
-  // there too: held high after a write between accesses, it would keep the
-  // SRAM's write enable high, which the SRAM's power model charges at every
-  // clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      launch_enable <= 1'b0;
-      launch_write  <= 1'b0;
-    end else begin
-      launch_enable <= select_enable;
-      launch_write  <= select_write;
-    end
-  end
-
-  always_ff @(posedge access_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      launch_enable  <= 1'b0;
+      launch_write   <= 1'b0;
       launch_address <= '0;
       launch_data    <= '0;
     end else begin
+      launch_enable  <= select_enable;
+      launch_write   <= select_write;
       launch_address <= select_address;
       launch_data    <= select_data;
     end
@@ -164,17 +130,7 @@ module bank #(
   );
 
   // Register the array output with nothing in front
-  // The gate is open in the cycle after every read. After a write the array
-  // output is the written word, which no requester reads.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_in_array <= 1'b0;
-    end else begin
-      read_in_array <= launch_enable && !launch_write;
-    end
-  end
-
-  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

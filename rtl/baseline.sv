@@ -5,9 +5,7 @@ module baseline #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               aligned,
-  input  logic               align_lost,
   input  logic               step_valid,
   input  logic [3:0]         following_shift,
   input  logic [7:0]         sample,
@@ -29,7 +27,6 @@ module baseline #(
   logic [23:0]        fraction_mask;
   logic               fraction_zero;
   logic [23:0]        mean_next;
-  logic               step_clk;
 
   // Advance the dither generator
   assign lfsr_next = (lfsr >> 1) ^ (lfsr[0] ? FEEDBACK : 32'd0);
@@ -62,19 +59,7 @@ module baseline #(
   assign mean_next     = 24'({1'b0, scaled_sample} + 26'(mean_shifted) + {2'b00, mean} + {25'd0, fraction_zero});
 
   // Restart the dither, the mean and the shift while not aligned
-  // The restart values load at the edge after a loss, while align_lost is
-  // set, and hold until the next step, so the clock is needed only then and
-  // at steps.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_step_gate (
-    .clk       (clk),
-    .enable    (step_valid || align_lost || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (step_clk)
-  );
-
-  always_ff @(posedge step_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr       <= SEED;
       mean       <= '0;

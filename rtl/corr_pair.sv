@@ -42,7 +42,6 @@ module corr_pair #(
 
   logic                      array_enable;
   logic                      array_clk;
-  logic                      fold_clk;
   logic [5:0]                distributed_i;
   logic [5:0]                distributed_j;
   logic                      running;
@@ -165,26 +164,13 @@ module corr_pair #(
     end
   end
 
-  // Gate the copies and the fold buffer between folds
-  // Frame control loads the fold fields with block_last and the end fields
-  // with end_request, so the copies change only in the cycle after these.
-  // The buffer loads at the fold start and shifts at each lag write.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_fold_gate (
-    .clk       (clk),
-    .enable    (block_last || end_request || fold_start || lag_write || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (fold_clk)
-  );
-
   // Copy the frame controls beside the pair
   // Frame control drives these to all six pairs. A copy here, one cycle
   // behind, splits that load. A fold reads them from two cycles after its
   // block's last step, and an early end from the cycle after end_request.
   // Only the fields that frame control sets are copied, since synthesis
   // would keep a flop behind each constant bit of the source.
-  always_ff @(posedge fold_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_first_copy  <= 1'b0;
       fold_slot_copy   <= '0;
@@ -204,7 +190,7 @@ module corr_pair #(
   assign lag_write  = (engine_state == ENGINE_FOLD && fold_phase >= 3'd3)
                    || (engine_state == ENGINE_FIRST && fold_phase != 3'd0);
 
-  always_ff @(posedge fold_clk or negedge rst_n) begin
+  always_ff @(posedge array_clk or negedge rst_n) begin
     if (!rst_n) begin
       fold_buffer <= '0;
     end else if (fold_start) begin

@@ -3,7 +3,6 @@
 module delay_line (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
   input  logic              step_valid,
   input  logic              step_marker,
   input  logic signed [7:0] sample,
@@ -11,7 +10,6 @@ module delay_line (
   input  logic [23:0]       mean,
   input  logic [9:0]        delay_integer,
   input  logic [3:0]        delay_phase,
-  output logic              access_valid,
   output logic              word_valid,
   output logic [15:0]       word,
   output logic              word_odd,
@@ -52,54 +50,34 @@ module delay_line (
   logic [8:0]  read_dither;
   logic [23:0] read_mean;
   logic        read_probe;
+  logic        access_valid;
   logic        access_odd;
   logic [1:0]  access_slide;
   logic [8:0]  access_dither;
   logic [23:0] access_mean;
   logic        access_probe;
   logic [15:0] read_data;
-  logic        stage_clk;
-
-  // Gate the stage registers while no step is in the line
-  // Each stage is read only with its own valid flag, which follows the flag
-  // of the stage in front, so the clock is opened while any flag from the
-  // step input to the access stage is set. The flags, the marker flag and
-  // the SRAM enables stay on the free clock.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (step_valid || base_valid || read_valid || access_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
 
   // Pair samples into words
   // The pairing registers are the baseline register and feed the SRAM
   // directly, so a word is written in the cycle after its odd sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_enable <= 1'b0;
-      base_valid   <= 1'b0;
-      base_marker  <= 1'b0;
-    end else begin
-      write_enable <= step_valid & next_position[0];
-      base_valid   <= step_valid;
-      base_marker  <= step_valid & step_marker;
-    end
-  end
-
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
       next_position <= '0;
+      write_enable  <= 1'b0;
       write_address <= '0;
       write_even    <= '0;
       write_odd     <= '0;
+      base_valid    <= 1'b0;
+      base_marker   <= 1'b0;
       base_position <= '0;
       base_dither   <= '0;
     end else begin
-      write_odd   <= sample;
-      base_dither <= dither;
+      write_enable <= step_valid & next_position[0];
+      write_odd    <= sample;
+      base_valid   <= step_valid;
+      base_marker  <= step_valid & step_marker;
+      base_dither  <= dither;
       if (step_valid) begin
         next_position <= next_position + 11'd1;
         base_position <= next_position;
@@ -132,7 +110,7 @@ module delay_line (
   assign mark_distance = $signed(newest - 11'd1 - mark_position);
   assign probe         = base_valid & ~base_marker & mark_armed & (mark_distance >= 0);
 
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_position <= '0;
       mark_armed    <= 1'b0;
@@ -147,18 +125,10 @@ module delay_line (
   // Register the read address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_enable <= 1'b0;
-      read_valid  <= 1'b0;
-    end else begin
-      read_enable <= base_valid;
-      read_valid  <= base_valid;
-    end
-  end
-
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
       newest_previous <= '0;
+      read_enable     <= 1'b0;
       read_address    <= '0;
+      read_valid      <= 1'b0;
       read_odd        <= 1'b0;
       read_slide      <= SLIDE_HOLD;
       read_phase      <= '0;
@@ -169,7 +139,9 @@ module delay_line (
       if (base_valid) begin
         newest_previous <= newest[9:0];
       end
+      read_enable  <= base_valid;
       read_address <= newest[9:1];
+      read_valid   <= base_valid;
       read_odd     <= newest[0];
       read_slide   <= slide;
       read_phase   <= delay_phase;
@@ -192,34 +164,28 @@ module delay_line (
   // Carry the step past the SRAM access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_valid <= 1'b0;
-      word_valid   <= 1'b0;
-    end else begin
-      access_valid <= read_valid;
-      word_valid   <= access_valid;
-    end
-  end
-
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      access_valid  <= 1'b0;
       access_odd    <= 1'b0;
       access_slide  <= SLIDE_HOLD;
       access_phase  <= '0;
       access_dither <= '0;
       access_mean   <= '0;
       access_probe  <= 1'b0;
+      word_valid    <= 1'b0;
       word_odd      <= 1'b0;
       word_slide    <= SLIDE_HOLD;
       word_dither   <= '0;
       word_mean     <= '0;
       word_probe    <= 1'b0;
     end else begin
+      access_valid  <= read_valid;
       access_odd    <= read_odd;
       access_slide  <= read_slide;
       access_phase  <= read_phase;
       access_dither <= read_dither;
       access_mean   <= read_mean;
       access_probe  <= read_probe;
+      word_valid    <= access_valid;
       word_odd      <= access_odd;
       word_slide    <= access_slide;
       word_dither   <= access_dither;
@@ -229,7 +195,7 @@ module delay_line (
   end
 
   // Register the SRAM output with no logic in between
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
     end else begin

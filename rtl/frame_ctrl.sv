@@ -3,7 +3,6 @@
 module frame_ctrl (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             z_valid,
   input  logic             z_first,
   input  logic             z_apply,
@@ -78,31 +77,10 @@ module frame_ctrl (
   logic [3:0]       probe_second;
   logic [3:0]       probe_third;
   logic [3:0]       probe_fourth;
-  logic             event_enable;
-  logic             event_clk;
 
   // Decide the run state for this step
   assign step_last  = block_step == 5'd31;
   assign frame_last = step_last && final_block;
-
-  // Gate the frame records between the events that load them
-  // Every register on event_clk keeps its own load condition, and each term
-  // of the enable covers some of them: step_last the block and frame ends,
-  // z_valid with no frame open a frame start, align_lost and z_apply an early
-  // end, end_request and normalizer_waiting the cycle after a frame advance,
-  // and the rest the normalizer, ring and marker records.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  assign event_enable = step_last || (z_valid && !frame_open) || align_lost || z_apply || z_marker
-                     || end_request || normalizer_waiting || normalizer_done || claim_pending
-                     || (|probe_fourth) || !rst_n;
-
-  clock_gate u_event_gate (
-    .clk       (clk),
-    .enable    (event_enable),
-    .scan_en   (scan_en),
-    .gated_clk (event_clk)
-  );
 
   always_comb begin
     next_state = run_state;
@@ -170,7 +148,7 @@ module frame_ctrl (
   assign frame_advance    = end_now || (run_step && frame_open && frame_last);
   assign block_count_next = block_count + 24'd1;
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number      <= '0;
       frame_number_next <= 32'd1;
@@ -184,33 +162,24 @@ module frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open <= 1'b0;
-      block_step <= '0;
-    end else if (end_now) begin
-      frame_open <= 1'b0;
-      block_step <= '0;
-    end else if (run_step) begin
-      frame_open <= 1'b1;
-      block_step <= block_step + 5'd1;
-      if (frame_open && frame_last) begin
-        frame_open <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      frame_open       <= 1'b0;
+      block_step       <= '0;
       block_count      <= '0;
       block_final      <= '0;
       frame_first_step <= '0;
     end else if (end_now) begin
+      frame_open  <= 1'b0;
+      block_step  <= '0;
       block_count <= '0;
     end else if (run_step) begin
       if (!frame_open) begin
         block_final      <= frame_length - 24'd1;
         frame_first_step <= step_index;
       end
+      frame_open <= 1'b1;
+      block_step <= block_step + 5'd1;
       if (frame_open && frame_last) begin
+        frame_open  <= 1'b0;
         block_count <= '0;
       end else if (step_last) begin
         block_count <= block_count_next;
@@ -233,21 +202,15 @@ module frame_ctrl (
       step        <= 1'b0;
       block_last  <= 1'b0;
       end_request <= 1'b0;
-    end else begin
-      step        <= run_step;
-      block_last  <= run_step && step_last;
-      end_request <= end_now;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
       fold_first  <= 1'b0;
       fold_slot   <= '0;
       fold_status <= '0;
       end_slot    <= '0;
       end_status  <= '0;
     end else begin
+      step        <= run_step;
+      block_last  <= run_step && step_last;
+      end_request <= end_now;
       if (run_step && step_last) begin
         fold_first  <= block_count == 24'd0;
         fold_slot   <= frame_number[4:0];
@@ -266,30 +229,24 @@ module frame_ctrl (
       normalizer_waiting <= 1'b0;
       normalizer_armed   <= 1'b0;
       normalizer_start   <= 1'b0;
+      job_frame          <= '0;
+      job_epoch          <= '0;
+      job_alignment      <= '0;
+      job_first_step     <= '0;
+      job_mean           <= '0;
     end else begin
       normalizer_start <= normalizer_armed && !fold_busy;
       if (run_step && frame_open && frame_last) begin
         normalizer_waiting <= 1'b1;
+        job_frame          <= frame_number;
+        job_epoch          <= model_epoch;
+        job_alignment      <= alignment_count;
+        job_first_step     <= frame_first_step;
+        job_mean           <= z_mean;
       end else if (normalizer_armed && !fold_busy) begin
         normalizer_waiting <= 1'b0;
       end
       normalizer_armed <= normalizer_waiting && !(normalizer_armed && !fold_busy);
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      job_frame      <= '0;
-      job_epoch      <= '0;
-      job_alignment  <= '0;
-      job_first_step <= '0;
-      job_mean       <= '0;
-    end else if (run_step && frame_open && frame_last) begin
-      job_frame      <= frame_number;
-      job_epoch      <= model_epoch;
-      job_alignment  <= alignment_count;
-      job_first_step <= frame_first_step;
-      job_mean       <= z_mean;
     end
   end
 
@@ -300,24 +257,18 @@ module frame_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_pending <= 1'b0;
+      claim_frame   <= '0;
       ring_overrun  <= 1'b0;
+      finished      <= '0;
       frame_ready   <= 1'b0;
+      frame_done    <= '1;
     end else begin
       claim_pending <= claim_now;
-      ring_overrun  <= claim_pending && finished[claim_frame[4:0]] && claim_unacknowledged;
-      frame_ready   <= normalizer_done;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      claim_frame <= '0;
-      finished    <= '0;
-      frame_done  <= '1;
-    end else begin
       if (claim_now) begin
         claim_frame <= frame_number;
       end
+      ring_overrun <= claim_pending && finished[claim_frame[4:0]] && claim_unacknowledged;
+      frame_ready  <= normalizer_done;
       if (normalizer_done) begin
         frame_done <= job_frame;
       end
@@ -332,7 +283,7 @@ module frame_ctrl (
   end
 
   // Record the frame at each shared marker
-  always_ff @(posedge event_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_frame    <= '0;
       suspect_frame <= '1;
@@ -354,18 +305,12 @@ module frame_ctrl (
       probe_second <= '0;
       probe_third  <= '0;
       probe_fourth <= '0;
+      mark_cycle   <= '0;
     end else begin
       probe_first  <= z_valid ? z_probe : 4'd0;
       probe_second <= probe_first;
       probe_third  <= probe_second;
       probe_fourth <= probe_third;
-    end
-  end
-
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mark_cycle <= '0;
-    end else begin
       for (int channel = 0; channel < 4; channel++) begin
         if (probe_fourth[channel]) begin
           mark_cycle[channel] <= cycle;

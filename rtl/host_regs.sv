@@ -5,7 +5,6 @@ module host_regs #(
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,
-  input  logic             scan_en,
   input  logic [7:0]       register_address,
   input  logic             register_write,
   input  logic [31:0]      register_write_data,
@@ -84,7 +83,6 @@ module host_regs #(
   logic [15:0] loss_clear;
   logic [15:0] ring_overruns;
   logic [31:0] read_value;
-  logic        status_clk;
 
   // Decode writes
   assign model_select        = (register_address[7:5] == BLOCK_MODEL) & (register_address[2:0] <= LAST_MODEL_REGISTER);
@@ -98,20 +96,8 @@ module host_regs #(
   assign write_model_apply   = register_write & (register_address == ADDRESS_MODEL_APPLY);
   assign model_refused       = register_write & model_select & apply_pending;
 
-  // Gate the written and collected registers between writes and events
-  // Every register on status_clk changes only on a register write or on one
-  // of these event strobes, and keeps its own load condition.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_status_gate (
-    .clk       (core_clk),
-    .enable    (register_write || align_gained || align_lost || ring_overrun || frame_ready || !core_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (status_clk)
-  );
-
   // Store control fields with their clamps
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_reset     <= '0;
       baseline_shift <= BASELINE_SHIFT_RESET;
@@ -125,7 +111,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_length <= FRAME_LENGTH_RESET;
     end else if (write_frame_length) begin
@@ -139,7 +125,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_ack <= '1;
     end else if (write_frame_ack) begin
@@ -195,7 +181,7 @@ module host_regs #(
   assign loss_events = align_lost ? loss_cause : '0;
   assign loss_clear  = write_loss_cause ? register_write_data[15:0] : '0;
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       loss_status <= '0;
     end else begin
@@ -205,7 +191,7 @@ module host_regs #(
 
   // Count ring overruns
   // A write clears the count, and an overrun in the same cycle counts one.
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       ring_overruns <= '0;
     end else if (write_ring_overruns) begin
@@ -219,7 +205,7 @@ module host_regs #(
   assign irq_events = {align_gained, model_refused, ring_overrun, align_lost, frame_ready};
   assign irq_clear  = write_irq_status ? register_write_data[4:0] : '0;
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       irq_status <= '0;
     end else begin
@@ -227,7 +213,7 @@ module host_regs #(
     end
   end
 
-  always_ff @(posedge status_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       irq_enable <= '0;
     end else if (write_irq_enable) begin

@@ -3,8 +3,6 @@
 module interp (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              access_valid,
   input  logic              word_valid,
   input  logic [15:0]       word,
   input  logic              word_odd,
@@ -57,8 +55,6 @@ module interp (
   logic [23:0]        product_mean;
   logic signed [17:0] total;
   logic signed [8:0]  quotient;
-  logic               product_valid;
-  logic               stage_clk;
 
   // Pick the new samples from this word and the previous one
   assign sample_newest = word_odd ? word[15:8] : word[7:0];
@@ -69,29 +65,8 @@ module interp (
                      : word_slide == SLIDE_ONE  ? {window[2], window[1], window[0], sample_newest}
                      : {window[1], window[0], sample_second, sample_newest};
 
-  // Gate the stages while no step is in the interpolator
-  // The weights load behind the access stage, the products behind the word
-  // stage and the output behind the product stage, so the clock is opened
-  // while any of the three holds a step.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= word_valid;
-    end
-  end
-
-  clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (access_valid || word_valid || product_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk)
-  );
-
   // Look up the phase weights a cycle ahead of the multiply
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_newest <= '0;
       weight_zero   <= '0;
@@ -106,7 +81,7 @@ module interp (
   end
 
   // Multiply the taps
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_odd   <= '0;
       window         <= '0;
@@ -137,7 +112,7 @@ module interp (
                   + $signed({9'd0, product_dither});
   assign quotient = 9'(total >>> 9);
 
-  always_ff @(posedge stage_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_sample <= '0;
       z_probe  <= 1'b0;

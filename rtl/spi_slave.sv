@@ -3,7 +3,6 @@
 module spi_slave (
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        scan_en,
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
@@ -58,7 +57,6 @@ module spi_slave (
   logic [7:0]  incoming_byte;
   logic [7:0]  transmit_byte;
   logic [63:0] data_word;
-  logic        word_clk;
   state_t      state;
 
   // Synchronize the SPI inputs
@@ -247,18 +245,7 @@ module spi_slave (
   assign byte_advance    = byte_received & ((state == STATE_READ_DATA) | (state == STATE_BANK_DUMMY) | (state == STATE_BANK_DATA));
 
   // Hold the word being received or sent
-  // It changes only with a fetched word or a received bit, since every other
-  // load condition needs a received bit too.
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_word_gate (
-    .clk       (core_clk),
-    .enable    (host_read_valid || bit_received || !core_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (word_clk)
-  );
-
-  always_ff @(posedge word_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       data_word <= '0;
     end else if (host_read_valid) begin

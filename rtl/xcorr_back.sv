@@ -69,13 +69,11 @@ module xcorr_back #(
   logic [5:0][63:0] bank_read_data;
   logic [63:0]      bank_host_data;
   logic             host_pair_unused;
-  logic             host_data_clk;
 
   // Control runs and frames
   frame_ctrl u_frame_ctrl (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
     .z_valid          (z_valid),
     .z_first          (z_first),
     .z_apply          (z_apply),
@@ -144,7 +142,6 @@ module xcorr_back #(
   ) u_bank_p01 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[0]),
     .fold_write            (fold_write[0]),
     .fold_address          (fold_address[0]),
@@ -192,7 +189,6 @@ module xcorr_back #(
   ) u_bank_p02 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[1]),
     .fold_write            (fold_write[1]),
     .fold_address          (fold_address[1]),
@@ -240,7 +236,6 @@ module xcorr_back #(
   ) u_bank_p03 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[2]),
     .fold_write            (fold_write[2]),
     .fold_address          (fold_address[2]),
@@ -288,7 +283,6 @@ module xcorr_back #(
   ) u_bank_p12 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[3]),
     .fold_write            (fold_write[3]),
     .fold_address          (fold_address[3]),
@@ -336,7 +330,6 @@ module xcorr_back #(
   ) u_bank_p13 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[4]),
     .fold_write            (fold_write[4]),
     .fold_address          (fold_address[4]),
@@ -384,7 +377,6 @@ module xcorr_back #(
   ) u_bank_p23 (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
-    .scan_en               (scan_en),
     .fold_request          (fold_request[5]),
     .fold_write            (fold_write[5]),
     .fold_address          (fold_address[5]),
@@ -473,29 +465,15 @@ module xcorr_back #(
     if (!core_rst_n) begin
       host_pair_unused <= 1'b0;
       host_read_valid  <= 1'b0;
+      host_read_data   <= '0;
     end else begin
       host_pair_unused <= host_read && host_pair > 3'd5;
       host_read_valid  <= host_pair_unused || (|bank_host_read_valid);
-    end
-  end
-
-  // Gate the host data register between answers
-  // It is open in reset too, because in simulation a reset that is low from
-  // time zero acts on a register only at a clock edge.
-  clock_gate u_host_data_gate (
-    .clk       (core_clk),
-    .enable    (host_pair_unused || (|bank_host_read_valid) || !core_rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (host_data_clk)
-  );
-
-  always_ff @(posedge host_data_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      host_read_data <= '0;
-    end else if (host_pair_unused) begin
-      host_read_data <= '0;
-    end else if (|bank_host_read_valid) begin
-      host_read_data <= bank_host_data;
+      if (host_pair_unused) begin
+        host_read_data <= '0;
+      end else if (|bank_host_read_valid) begin
+        host_read_data <= bank_host_data;
+      end
     end
   end
 

@@ -148,7 +148,6 @@ module xcorr_core #(
   spi_slave u_spi (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
-    .scan_en             (scan_en),
     .spi_sclk            (spi_sclk),
     .spi_cs_n            (spi_cs_n),
     .spi_mosi            (spi_mosi),
@@ -169,7 +168,6 @@ module xcorr_core #(
   ) u_regs (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n),
-    .scan_en             (scan_en),
     .register_address    (register_address),
     .register_write      (register_write),
     .register_write_data (register_write_data),

@@ -54,7 +54,6 @@ module xcorr_front #(
   logic [3:0][7:0]       centered;
   logic [3:0][8:0]       dither;
   logic [3:0][23:0]      mean;
-  logic [3:0]            access_valid;
   logic [3:0]            word_valid;
   logic [3:0][15:0]      word;
   logic [3:0]            word_odd;
@@ -175,9 +174,7 @@ module xcorr_front #(
   ) u_baseline0 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .aligned         (aligned),
-    .align_lost      (align_lost),
     .step_valid      (step_valid),
     .following_shift (following_shift),
     .sample          (step_sample[0]),
@@ -191,9 +188,7 @@ module xcorr_front #(
   ) u_baseline1 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .aligned         (aligned),
-    .align_lost      (align_lost),
     .step_valid      (step_valid),
     .following_shift (following_shift),
     .sample          (step_sample[1]),
@@ -207,9 +202,7 @@ module xcorr_front #(
   ) u_baseline2 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .aligned         (aligned),
-    .align_lost      (align_lost),
     .step_valid      (step_valid),
     .following_shift (following_shift),
     .sample          (step_sample[2]),
@@ -223,9 +216,7 @@ module xcorr_front #(
   ) u_baseline3 (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
     .aligned         (aligned),
-    .align_lost      (align_lost),
     .step_valid      (step_valid),
     .following_shift (following_shift),
     .sample          (step_sample[3]),
@@ -238,7 +229,6 @@ module xcorr_front #(
   delay_line u_delay_line0 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_marker   (step_marker),
     .sample        (centered[0]),
@@ -246,7 +236,6 @@ module xcorr_front #(
     .mean          (mean[0]),
     .delay_integer (delay_integer[0]),
     .delay_phase   (delay_phase[0]),
-    .access_valid  (access_valid[0]),
     .word_valid    (word_valid[0]),
     .word          (word[0]),
     .word_odd      (word_odd[0]),
@@ -260,7 +249,6 @@ module xcorr_front #(
   delay_line u_delay_line1 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_marker   (step_marker),
     .sample        (centered[1]),
@@ -268,7 +256,6 @@ module xcorr_front #(
     .mean          (mean[1]),
     .delay_integer (delay_integer[1]),
     .delay_phase   (delay_phase[1]),
-    .access_valid  (access_valid[1]),
     .word_valid    (word_valid[1]),
     .word          (word[1]),
     .word_odd      (word_odd[1]),
@@ -282,7 +269,6 @@ module xcorr_front #(
   delay_line u_delay_line2 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_marker   (step_marker),
     .sample        (centered[2]),
@@ -290,7 +276,6 @@ module xcorr_front #(
     .mean          (mean[2]),
     .delay_integer (delay_integer[2]),
     .delay_phase   (delay_phase[2]),
-    .access_valid  (access_valid[2]),
     .word_valid    (word_valid[2]),
     .word          (word[2]),
     .word_odd      (word_odd[2]),
@@ -304,7 +289,6 @@ module xcorr_front #(
   delay_line u_delay_line3 (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .step_valid    (step_valid),
     .step_marker   (step_marker),
     .sample        (centered[3]),
@@ -312,7 +296,6 @@ module xcorr_front #(
     .mean          (mean[3]),
     .delay_integer (delay_integer[3]),
     .delay_phase   (delay_phase[3]),
-    .access_valid  (access_valid[3]),
     .word_valid    (word_valid[3]),
     .word          (word[3]),
     .word_odd      (word_odd[3]),
@@ -327,8 +310,6 @@ module xcorr_front #(
   interp u_interp0 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .access_valid (access_valid[0]),
     .word_valid   (word_valid[0]),
     .word         (word[0]),
     .word_odd     (word_odd[0]),
@@ -345,8 +326,6 @@ module xcorr_front #(
   interp u_interp1 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .access_valid (access_valid[1]),
     .word_valid   (word_valid[1]),
     .word         (word[1]),
     .word_odd     (word_odd[1]),
@@ -363,8 +342,6 @@ module xcorr_front #(
   interp u_interp2 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .access_valid (access_valid[2]),
     .word_valid   (word_valid[2]),
     .word         (word[2]),
     .word_odd     (word_odd[2]),
@@ -381,8 +358,6 @@ module xcorr_front #(
   interp u_interp3 (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .access_valid (access_valid[3]),
     .word_valid   (word_valid[3]),
     .word         (word[3]),
     .word_odd     (word_odd[3]),

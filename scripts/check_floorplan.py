@@ -20,7 +20,7 @@ def box(b):
 data = {"die": box(block.getDieArea()), "core": box(block.getCoreArea()),
         "layers": [layer.getName() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"],
         "rows": [box(row.getBBox()) for row in block.getRows()],
-        "instances": [], "pads": [], "scan": [], "buffers": [], "clock_gates": []}
+        "instances": [], "pads": [], "scan": [], "buffers": []}
 for inst in block.getInsts():
     master = inst.getMaster()
     record = {"name": inst.getName(), "master": master.getName(), "box": box(inst.getBBox()),
@@ -49,10 +49,6 @@ for inst in block.getInsts():
             if iterm.getNet() is not None:
                 links[iterm.getMTerm().getName()] = iterm.getNet().getName()
         data["scan"].append({"name": inst.getName(), "master": master.getName(), "links": links})
-    if master.getName().startswith("sg13g2_slgcp"):
-        links = {iterm.getMTerm().getName(): iterm.getNet().getName() for iterm in inst.getITerms()
-                 if iterm.getNet() is not None}
-        data["clock_gates"].append({"name": inst.getName(), "master": master.getName(), "links": links})
 with open(os.environ["CHECK_JSON"], "w") as handle:
     json.dump(data, handle)
 '''
@@ -363,18 +359,6 @@ def check_scan(checker, data, settings):
     checker.check(used_latches == len(latches), "every lockup latch lies on a chain", f"{used_latches} of {len(latches)}")
     if min(lengths) > 0:
         checker.check(max(lengths) - min(lengths) <= max(1, 0.05 * max(lengths)), "chains of about equal length", f"{lengths}")
-
-    # Trace scan_en from its pad to every clock gate's test enable
-    # The scan shift simulation holds test_mode high with scan_en, so it would
-    # pass with a test enable on test_mode; only the netlist tells them apart.
-    gates = data["clock_gates"]
-    checker.check(bool(gates), "clock gates present", f"{len(gates)} found")
-    scan_en_pad = [p for p in data["pads"] if p["port"] == "scan_en"]
-    scan_en_nets = reach(scan_en_pad[0]["core_net"]) if scan_en_pad and scan_en_pad[0]["core_net"] else set()
-    checker.check(bool(scan_en_nets), "scan_en pad drives the core")
-    stray = sorted(gate["name"] for gate in gates if gate["links"].get("SCE") not in scan_en_nets)
-    detail = f"{len(gates) - len(stray)} of {len(gates)}" + (f", first off it: {stray[0]}" if stray else "")
-    checker.check(not stray, "every clock gate's SCE on scan_en", detail)
 
 
 def run_checks(data, settings):

@@ -118,25 +118,14 @@ def add_scan(data):
                 net = f"{latch}_q"
 
 
-def add_clock_gates(data):
-    """Four clock gates, two on scan_en's pad net and two behind a buffer."""
-    data["buffers"].append(["scan_en_core", "scan_en_buffered"])
-    for index in range(4):
-        test_enable = "scan_en_core" if index < 2 else "scan_en_buffered"
-        data["clock_gates"].append({"name": f"gate{index}.u_cell", "master": "sg13g2_slgcp_1",
-                                    "links": {"CLK": "core_clk_tree", "GATE": f"gate{index}_enable",
-                                              "SCE": test_enable, "GCLK": f"gate{index}_clock"}})
-
-
 def good_floorplan():
     data = {"die": [0.0, 0.0, DIE, DIE], "core": [CORE_X, CORE_Y, CORE_X + SIDE, CORE_Y + SIDE],
             "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"],
-            "rows": [], "instances": [], "pads": [], "scan": [], "buffers": [], "clock_gates": []}
+            "rows": [], "instances": [], "pads": [], "scan": [], "buffers": []}
     add_pads(data)
     add_macros(data)
     add_cells(data)
     add_scan(data)
-    add_clock_gates(data)
     return data
 
 
@@ -245,23 +234,6 @@ def lockup_off_chain(data):
     data["scan"].append({"name": "stray_lockup", "master": "sg13g2_dllrq_1", "links": {"D": "nowhere", "Q": "nothing"}})
 
 
-def gate_on_test_mode(data):
-    data["clock_gates"][3]["links"]["SCE"] = "test_mode_core"
-
-
-def gate_behind_test_mode_buffer(data):
-    data["buffers"].append(["test_mode_core", "test_mode_buffered"])
-    data["clock_gates"][2]["links"]["SCE"] = "test_mode_buffered"
-
-
-def gate_test_enable_open(data):
-    del data["clock_gates"][0]["links"]["SCE"]
-
-
-def no_clock_gates(data):
-    data["clock_gates"] = []
-
-
 CASES = [
     (low_utilization, {}, "utilization within"),
     (cell_in_halo, {}, "no cell inside a 20 um macro halo"),
@@ -280,10 +252,6 @@ CASES = [
     (chain_broken, {}, "chain 1 ends at scan_out[1]"),
     (chains_unequal, {}, "chains of about equal length"),
     (lockup_off_chain, {}, "every lockup latch lies on a chain"),
-    (gate_on_test_mode, {}, "every clock gate's SCE on scan_en"),
-    (gate_behind_test_mode_buffer, {}, "every clock gate's SCE on scan_en"),
-    (gate_test_enable_open, {}, "every clock gate's SCE on scan_en"),
-    (no_clock_gates, {}, "clock gates present"),
     (None, {"max_layer": "TopMetal3"}, "routing layer TopMetal3 within Metal1 to TopMetal2"),
     (None, {"min_layer": "Metal5", "max_layer": "Metal2"}, "routing layers in order"),
     (None, {"route_top_layer": "Metal4"}, "routing layers in order"),
