@@ -10,7 +10,7 @@ module frame_ctrl (
   input  logic             z_warm,
   input  logic [3:0]       z_probe,
   input  logic [3:0][23:0] z_mean,
-  input  logic             align_lost,
+  input  logic             z_lost,
   input  logic [23:0]      frame_length,
   input  logic [31:0]      frame_ack,
   input  logic [31:0]      cycle,
@@ -87,7 +87,7 @@ module frame_ctrl (
     run_step   = 1'b0;
     end_now    = 1'b0;
     end_cause  = 2'd1;
-    if (align_lost) begin
+    if (z_lost) begin
       next_state = STATE_STOPPED;
       end_now    = run_state == STATE_RUNNING && frame_open;
     end else if (z_valid) begin
@@ -291,7 +291,7 @@ module frame_ctrl (
       if (z_valid && z_marker) begin
         mark_frame <= frame_number;
       end
-      if (align_lost) begin
+      if (z_lost) begin
         suspect_frame <= mark_frame;
       end
     end

@@ -25,6 +25,8 @@ module lane_align (
   output logic            warm
 );
 
+  logic [3:0]      lane_valid;
+  logic [3:0]      lane_overrun;
   logic            seek_gain;
   logic [3:0]      seek_discard;
   logic            all_valid;
@@ -45,21 +47,29 @@ module lane_align (
   logic [3:0]      shift_next;
   logic [3:0]      shift_limited;
 
+  // Ignore the FIFO of a lane in reset
+  // A lane reset clears the FIFO's read side asynchronously, at a time that no
+  // timing check bounds. The registered LANE_RESET bit masks that lane's head
+  // and overrun from the edge that sets it, so no decision of the aligner
+  // depends on when the clear arrives.
+  assign lane_valid   = head_valid & ~lane_reset;
+  assign lane_overrun = overrun & ~lane_reset;
+
   // Seek the marker on all four lanes
-  assign seek_gain    = ~aligned & (&(head_valid & head_marker & ~overrun));
-  assign seek_discard = {4{~aligned}} & head_valid & (~head_marker | overrun);
+  assign seek_gain    = ~aligned & (&(lane_valid & head_marker & ~lane_overrun));
+  assign seek_discard = {4{~aligned}} & lane_valid & (~head_marker | lane_overrun);
 
   // Find loss conditions
-  assign all_valid  = &head_valid;
+  assign all_valid  = &lane_valid;
   assign all_marker = &head_marker;
   assign any_marker = |head_marker;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_cause
-    assign others_hold[lane]    = |(head_valid & ~(4'b0001 << lane));
-    assign empty_wait[lane]     = ~head_valid[lane] & others_hold[lane];
+    assign others_hold[lane]    = |(lane_valid & ~(4'b0001 << lane));
+    assign empty_wait[lane]     = ~lane_valid[lane] & others_hold[lane];
     assign empty_expired[lane]  = empty_wait[lane] & (empty_count[lane] == 5'd16);
     assign marker_missing[lane] = all_valid & any_marker & ~all_marker & ~head_marker[lane];
-    assign causes[4 * lane]     = overrun[lane];
+    assign causes[4 * lane]     = lane_overrun[lane];
     assign causes[4 * lane + 1] = lane_reset[lane];
     assign causes[4 * lane + 2] = empty_expired[lane];
     assign causes[4 * lane + 3] = marker_missing[lane];

@@ -42,6 +42,7 @@ module xcorr_core #(
   logic             z_apply;
   logic             z_marker;
   logic             z_warm;
+  logic             z_lost;
   logic [3:0]       z_probe;
   logic [3:0][23:0] z_mean;
 
@@ -107,6 +108,7 @@ module xcorr_core #(
     .z_apply          (z_apply),
     .z_marker         (z_marker),
     .z_warm           (z_warm),
+    .z_lost           (z_lost),
     .z_probe          (z_probe),
     .z_mean           (z_mean)
   );
@@ -126,7 +128,7 @@ module xcorr_core #(
     .z_warm          (z_warm),
     .z_probe         (z_probe),
     .z_mean          (z_mean),
-    .align_lost      (align_lost),
+    .z_lost          (z_lost),
     .frame_length    (frame_length),
     .frame_ack       (frame_ack),
     .cycle           (cycle),

@@ -31,6 +31,7 @@ module xcorr_front #(
   output logic             z_apply,
   output logic             z_marker,
   output logic             z_warm,
+  output logic             z_lost,
   output logic [3:0]       z_probe,
   output logic [3:0][23:0] z_mean
 );
@@ -62,7 +63,7 @@ module xcorr_front #(
   logic [3:0][8:0]       word_dither;
   logic [3:0][23:0]      word_mean;
   logic [3:0]            word_probe;
-  logic [TAG_STAGES-1:0][4:0] tags;
+  logic [TAG_STAGES-1:0][5:0] tags;
 
   // Receive the four lanes
   lane_rx u_lane_rx0 (
@@ -371,19 +372,30 @@ module xcorr_front #(
     .z_mean       (z_mean[3])
   );
 
-  // Carry the shared step tags to the interpolator output
+  // Carry the shared step tags and the loss to the interpolator output
+  // The loss travels with the steps, so that the back end sees it after every
+  // step that the aligner took before it.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tags <= '0;
     end else begin
-      tags <= {tags[TAG_STAGES-2:0], {step_valid, step_first, step_apply, step_marker, step_warm}};
+      tags <= {tags[TAG_STAGES-2:0], {step_valid, step_first, step_apply, step_marker, step_warm, align_lost}};
     end
   end
 
-  assign z_valid  = tags[TAG_STAGES-1][4];
-  assign z_first  = tags[TAG_STAGES-1][3];
-  assign z_apply  = tags[TAG_STAGES-1][2];
-  assign z_marker = tags[TAG_STAGES-1][1];
-  assign z_warm   = tags[TAG_STAGES-1][0];
+  assign z_valid  = tags[TAG_STAGES-1][5];
+  assign z_first  = tags[TAG_STAGES-1][4];
+  assign z_apply  = tags[TAG_STAGES-1][3];
+  assign z_marker = tags[TAG_STAGES-1][2];
+  assign z_warm   = tags[TAG_STAGES-1][1];
+  assign z_lost   = tags[TAG_STAGES-1][0];
+
+  // Check that a loss and a step never share a cycle
+  // The aligner takes no step in the cycle of a loss, so the order of losses
+  // and steps in the tags is the order in which the aligner made them.
+  loss_without_step : assert property (
+    @(posedge core_clk) disable iff (!core_rst_n)
+    align_lost |-> !step_valid
+  );
 
 endmodule
