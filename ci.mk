@@ -3,9 +3,9 @@
 PYTHON_TEST ?= /usr/bin/python3
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-floorplan-check ci-function ci-early
+.PHONY: ci ci-model ci-floorplan-check ci-formal ci-function ci-early
 
-ci: ci-model ci-floorplan-check ci-function ci-place ci-early
+ci: ci-model ci-floorplan-check ci-formal ci-function ci-place ci-early
 	@echo "ci: all steps passed"
 
 # Run the reference model's unit tests
@@ -17,6 +17,22 @@ ci-model:
 ci-floorplan-check:
 	@echo "ci-floorplan-check: start"
 	$(PYTHON_TEST) -m pytest -q tests/test_check_floorplan.py
+
+# Prove that the aligner ignores the FIFO of a lane in reset
+# LANE_ALIGN names the aligner to check, so that an older one can be tried.
+FORMAL_OUT ?= build/formal
+LANE_ALIGN ?= rtl/lane_align.sv
+
+ci-formal:
+	@echo "ci-formal: start"
+	rm -rf $(FORMAL_OUT)/lane_reset_mask*
+	mkdir -p $(FORMAL_OUT)
+	LANE_ALIGN=$(LANE_ALIGN) sby -f -j 2 --prefix $(FORMAL_OUT)/lane_reset_mask formal/lane_reset_mask.sby
+	@for task in prove cover; do \
+	  status=$$(cat $(FORMAL_OUT)/lane_reset_mask_$$task/status 2>/dev/null); \
+	  echo "ci-formal: $$task $${status:-no status}"; \
+	  case "$$status" in PASS*) ;; *) exit 1 ;; esac; \
+	done
 
 # Check the lock, the design description, the testbench, its coverage and its mutants on the RTL
 ci-function:

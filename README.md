@@ -88,17 +88,17 @@ own copy of the fold status fields, and `spi_miso` is driven by a plain
 ## Requirements
 
 The project needs the tools installed on an IHP SG13G2 design machine:
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
-KLayout (with its Python module for the layout picture), Python 3 with
-pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the sign-off command
-`signoff`, which is the project's sign-off and is not part of this
-repository.
+Yosys with `read_slang`, SymbiYosys with ABC and Yices, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout (with its Python module for the layout
+picture), Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
+sign-off command `signoff`, which is the project's sign-off and is not part
+of this repository.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the floorplan check's tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model unit tests, the floorplan check's tests, the lane reset proof (`make ci-formal`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with pad ring and SRAMs, power grid, scan replacement and placement |
 | `make cts` | clock trees with balancing, and setup and hold repair |
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
@@ -136,6 +136,7 @@ not have, took 26 min in run N (one round).
 | [doc/flow.rst](doc/flow.rst) | the physical flow |
 | [doc/signoff.rst](doc/signoff.rst) | `make signoff` and the project's own checks |
 | [tb/README.rst](tb/README.rst) | the testbench runs and the surviving mutants |
+| [formal/README.rst](formal/README.rst) | the proof that the aligner ignores the FIFO of a lane in reset |
 
 ## Release 1.1
 
