@@ -1248,11 +1248,10 @@ module xcorr_tb;
                    64'(index < 5 ? expected[5*channel+index] : 32'd0));
   endtask
 
-  // Open every clock gate with scan_en and see the delay models load at every edge
-  // The models are applied with channel 0's V and the low 32 bits of its D and A zero, and the
-  // lanes are then put in reset so that no step is taken. A scan netlist shifts its chains
-  // instead, which leaves no functional state to check, so there only rst_n is checked to
-  // restore the chip.
+  // Open every clock gate with scan_en and see the shadow models load at every edge
+  // The lanes are put in reset so that no step is taken. DELAY_NOW is not defined after
+  // scan_en, so only the shadows are read. A scan netlist shifts its chains instead, which
+  // leaves no functional state to check, so there only rst_n is checked to restore the chip.
   task automatic test_scan_enable();
     word_queue_t values;
     logic [47:0] model_d[4];
@@ -1286,9 +1285,6 @@ module xcorr_tb;
       irq_checks_off = 1'b1;
       note("scan_enable: scan_out has moved, so the chains have shifted and only rst_n is checked");
     end else begin
-      reg_read_burst(REG_DELAY_NOW, 4, values);
-      for (int channel = 0; channel < 4; channel++)
-        check_word($sformatf("DELAY_NOW_%0d after scan_en", channel), 64'(values[channel]), 0);
       check_shadows(0, 3, zeros, "shadow models after scan_en");
 
       note("scan_enable: test_mode alone, then scan_en with test_mode high");
