@@ -97,7 +97,8 @@ earlier writes nothing.
 
 **Read register.** The register is sampled as the last bit of the dummy byte
 is received, and its 32 bits follow. If the host keeps clocking, the
-next address follows, and so on. Reads have no side effects.
+next address follows, and so on, and after 0xFF it wraps to 0x00. Reads have
+no side effects.
 
 While ``spi_cs_n`` is high the chip drives ``spi_miso`` low, so the first bit
 of a response never repeats the previous transaction's last bit. The pin is
@@ -204,6 +205,10 @@ bits     name             meaning
 4        ``MODELS``       an apply has taken effect since the last loss
 5        ``WARM``         the baseline is warm
 =======  ===============  =================================================
+
+The fields do not change in one core cycle. At an alignment, an apply step or
+a loss they can change up to 7 core cycles apart: ``ALIGNED`` and ``WARM``
+first, ``PENDING`` and ``MODELS`` one cycle later, and ``RUN_STATE`` last.
 
 ``LOSS_CAUSE`` bits for lane k: ``4k`` overrun, ``4k+1`` reset, ``4k+2`` empty,
 ``4k+3`` marker. A frame ``f`` counts as acknowledged when

@@ -78,9 +78,18 @@ the mean is updated with the shift ``s[n] = min(k, floor(log2(n + 1)))``::
 ``>>>`` is an arithmetic shift of the signed 25-bit difference (floor). The shift
 ``k`` is the ``BASELINE_SHIFT`` field (4 to 15, 14 after reset). While ``s`` is
 below ``k`` the update weight follows the step count, close to a cumulative
-average, so the mean settles within the first ``2**k`` steps. A write to
-``BASELINE_SHIFT`` takes effect at the next step. The baseline is *warm* from the step at which ``s[n] = k``, that
-is ``n >= 2**k - 1``.
+average, so the mean settles within the first ``2**k`` steps. The baseline is
+*warm* from the step at which ``s[n] = k``, that is ``n >= 2**k - 1``.
+
+A write to ``BASELINE_SHIFT`` changes ``k`` at a ``core_clk`` edge 3 to 5 core
+cycles after the rising edge of ``spi_sclk`` that clocks the write's last bit.
+The warm test of a step reads ``k`` in the core cycle in which the step is
+taken. The mean update of a step reads it in the core cycle after the step
+before it was taken, which is the same cycle when steps come on consecutive
+cycles. A step taken up to 3 core cycles after that ``spi_sclk`` edge therefore
+uses the old ``k`` in both, and a step taken 6 or more core cycles after it,
+whose previous step was taken 5 or more core cycles after it, uses the new
+``k`` in both.
 
 The output uses the mean from before the update::
 
@@ -115,7 +124,8 @@ After a loss of alignment the models keep advancing with the steps, but they
 are stale and no run uses them until the next apply.
 ``D_MAX`` is ``1016 * 2**38 - 1``, so the integer part is at most 1,015. Because
 ``|V| < 1`` sample per microsecond, the integer part of ``D`` changes by at most
-one per update. The clamp also holds when the shadow ``D`` is written above
+one per update. An apply copies the shadow ``V`` as written and the saturation
+acts only at an update, so the host must write ``V`` within ``±(2**46 - 1)``. The clamp also holds when the shadow ``D`` is written above
 ``D_MAX``. After reset and until the first apply, ``D``, ``V`` and ``A`` are 0.
 
 The integer delay of step ``n`` is ``D_int = D[47:38]`` and its phase is
@@ -334,7 +344,14 @@ An apply during ``SETTLING`` restarts the settling count. An apply during
 alignment ends the frame in progress early (cause 1), cancels a pending apply
 and makes the active models stale, so a new run needs a new apply after the
 loss. The models would otherwise continue from the delays that they held when
-the loss began, which can be many samples off.
+the loss began, which can be many samples off. A loss takes effect after every
+step that the aligner took before it, so an apply step just ahead of a loss
+still counts in ``MODEL_EPOCH``, a shared marker just ahead of it still records
+its frame for ``SUSPECT_FRAME``, and the run is ``STOPPED`` afterwards.
+
+Warmth is needed only to enter ``RUNNING``. A run continues if a later
+``BASELINE_SHIFT`` write makes the baseline cold, and ``STATUS.WARM`` then reads
+0.
 
 The 1,056-step wait covers the largest delay window, whose oldest tap lies
 1,019 samples back, so no frame reads a delay-line word written before the
@@ -538,8 +555,13 @@ released through that lane's reset synchronizer two lane-clock edges after the
 bit clears. It must be held for at least 8 cycles of the lane clock, which any
 two SPI writes guarantee. While it is set the lane accepts no sample, and the
 aligner is not aligned. The first sample taken after the reset ends is the one
-captured at the lane's first clock edge out of reset. No other register
-depends on a lane reset.
+captured at the lane's first clock edge out of reset.
+
+The read side is cleared asynchronously, at a time that no timing check
+bounds, so the aligner does not use lane k's FIFO outputs while the bit is set.
+It reads the bit from the register file in ``core_clk`` and treats lane k's
+FIFO as empty and without overrun from the edge that sets the bit. No other
+register depends on a lane reset.
 
 After ``rst_n``, the SPI slave waits for ``spi_cs_n`` to be high before it
 accepts a transaction. A transaction whose ``spi_cs_n`` fell during reset is
@@ -836,6 +858,24 @@ while ``spi_cs_n`` is high, in place of        tristate pad's own 0.25 pF), whil
 ``sg13g2_IOPadTriOut16mA``.                    tristate and bidirectional pads' delay
                                                tables end at 10 pF. The plain 16 mA
                                                pad's tables reach 15 pF.
+The loss of alignment travels to frame         Frame control took the loss while the
+control in the step tag pipeline, six stages   steps before it were still in the tag
+behind the aligner, as ``z_lost``.             pipeline. An apply step just ahead of a
+                                               loss left ``RUN_STATE`` at settling,
+                                               and a shared marker just ahead of it
+                                               reached ``SUSPECT_FRAME`` one marker
+                                               late. The bench runs
+                                               ``loss_after_apply`` and
+                                               ``suspect_marker`` fail without it.
+The aligner masks each lane's ``head_valid``   A lane reset clears the FIFO's read
+and overrun with the registered                side through clear-to-Q arcs, which
+``LANE_RESET`` bit.                            the timing checks do not time, and the
+                                               aligner sampled the clearing
+                                               ``head_valid`` at the next edge and
+                                               drove the other lanes' ``pop`` from
+                                               it. The formal check
+                                               ``formal/lane_reset_mask.sby`` fails
+                                               without the mask.
 =============================================  ==========================================
 
 The host's request was already held at the bank, so the host's wait and read
@@ -868,12 +908,10 @@ chains shift and the functional state is lost. You must reset the chip with
 
 The RTL has no chains, and there a gated register loads its functional input
 at every edge while ``scan_en`` is high. The delay models show this at the
-ports. When no step is taken, the shared update adder keeps adding the low
-25 bits of channel 0's ``D`` and ``V >>> 8``, and of its ``V`` and ``2 A``.
-Every channel's active ``D`` and ``V`` are loaded from these sums, clamped and
-saturated as at an update, and every shadow register and active ``A`` load the
-write data of the register file. If channel 0's active ``V`` is 0, the low
-32 bits of its active ``D`` and ``A`` and of its shadow ``A`` are 0, and the
-last host transaction was a register write of 0, every ``DELAY_NOW`` and every
-shadow register therefore reads 0 once ``scan_en`` has been high for four core
-cycles.
+ports. Every shadow register and every active ``A`` load the write data of the
+register file, so if the last host transaction was a register write of 0,
+every shadow register reads 0 once ``scan_en`` has been high for four core
+cycles. Every channel's active ``D`` and ``V`` load from the shared update
+adder, whose operand and half-sum registers also load at every edge, so the
+sums depend on how many cycles ``scan_en`` was high. ``DELAY_NOW`` is not
+defined after ``scan_en`` has been high.

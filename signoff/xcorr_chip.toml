@@ -86,7 +86,7 @@ reason = "a FIFO word is read in the core clock only after the synchronized writ
 scheme = "reset"
 from = ["rst_n", "u_core.u_regs.lane_reset*"]
 modes = ["func"]
-reason = "the pin reset and the host's lane reset bit reach each clock only through a two-stage reset synchronizer, which asserts at once and releases on the clock"
+reason = "the pin reset and the host's lane reset bit reach each clock only through a two-stage reset synchronizer, which asserts at once and releases on the clock; the registers that a lane reset clears asynchronously are that lane's capture registers, its FIFO and their synchronizers, whose outputs reach only the lane's own registers, also in reset, and the aligner, which ignores that lane's FIFO outputs while the registered bit is set, so no decision depends on when the clear arrives; the aligner reads the bit itself in core_clk, a timed path"
 
 # Scan outputs in functional mode
 [[crossing]]
