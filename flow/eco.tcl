@@ -517,7 +517,7 @@ proc repair_antenna_rounds {label} {
     }
     remove_fillers
     set before [cell_states]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -allow_congestion
     # The repair has already taken the wires off the nets that it gives
     # diodes (X21: 217 nets, none left routed for unroute_changed). The nets
     # on cells that legalization moves are unrouted as well, and all are

@@ -167,8 +167,12 @@ report_corner_slack route "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -scene slow > $build/route_electrical_after.rpt
 
 # Repair antennas on the global routes
+# The repair reroutes its nets incrementally, and without -allow_congestion it
+# searches for the last overflow as the incremental route after repair did on
+# C's routes. On run U's global routes (61 overflow) it ran for over 25
+# minutes in that search, so the detailed router takes the overflow here too.
 set start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 global_connect
 detailed_placement
 check_placement
