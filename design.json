@@ -81,7 +81,7 @@
       "+test=ring",
       "+test=fold_read",
       "+test=resets",
-      "+test=loss_in_fold",
+      "+test=loss_in_fold,loss_after_apply,suspect_marker",
       "+test=lag_check",
       "+test=dark_channel"
     ]

@@ -296,6 +296,8 @@ module xcorr_tb;
     return first + ((after - first) / period + 1) * period;
   endfunction
 
+  bit lanes_started;
+
   task automatic start_lanes(real ppm0, real ppm1, real ppm2, real ppm3);
     real ppm[4];
     ppm = '{ppm0, ppm1, ppm2, ppm3};
@@ -304,8 +306,14 @@ module xcorr_tb;
       lane_phase[lane] = 1.3 + 2.4 * lane + real'($urandom_range(0, 900)) / 1000.0;
       launch_max[lane] = LAUNCH_MAX_NS;
       lane_run[lane] = 1'b1;
-      lane_pins[lane] = '0;
+      if (!lanes_started) lane_pins[lane] = '0;
     end
+
+    // Keep the drivers of an earlier test in the run, with their phases
+    stream_mode = MODE_IDLE;
+    synth_mark.delete();
+    if (lanes_started) return;
+    lanes_started = 1'b1;
     fork
       lane_driver(0);
       lane_driver(1);
@@ -2262,6 +2270,128 @@ module xcorr_tb;
     expect_reg(REG_MODEL_EPOCH, 32'(model_epoch - 1), "MODEL_EPOCH after the loss rounds");
   endtask
 
+  // Lose alignment just after an apply step
+
+  localparam int APPLY_LOSS_FIRST = -1;
+  localparam int APPLY_LOSS_OFFSETS = 7;
+
+  function automatic longint free_line();
+    longint line;
+    line = lane_line(0);
+    for (int lane = 1; lane < 4; lane++) if (lane_line(lane) > line) line = lane_line(lane);
+    return line;
+  endfunction
+
+  // Align with an apply pending and reset lane 0 at core cycles swept around that step
+  task automatic test_loss_after_apply();
+    logic [31:0] value;
+    logic [31:0] cause;
+    int aligned;
+    int early;
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
+    configure_run(4, 128);
+    start_stream(MODE_SYNTH);
+    aligned = 0;
+    early = 0;
+    for (int trial = 0; trial < APPLY_LOSS_OFFSETS; trial++) begin
+      int offset;
+      longint marker;
+      real write_ns;
+      real latest;
+      real start;
+      offset = APPLY_LOSS_FIRST + trial;
+
+      // Hold every lane in reset and make an apply pending
+      reg_write(REG_CONTROL, 32'h0000_040F);
+      reg_write(REG_MODEL_APPLY, 32'd1);
+
+      // Mark all four lanes after the release, so that the alignment step is also the apply step
+      write_ns = spi_bit_offset(47) + SPI_HALF_NS + SPI_TAIL_NS + SPI_GAP_NS;
+      marker = free_line() + longint'((2.0 * write_ns + 300.0) / LANE_PERIOD_NS);
+      add_marker(marker, 4'hF);
+      latest = 0.0;
+      for (int lane = 0; lane < 4; lane++)
+        if (line_time(lane, marker) > latest) latest = line_time(lane, marker);
+      reg_write(REG_CONTROL, 32'h0000_0400);
+
+      // Time the last bit of the lane 0 reset write from the latest marked launch
+      start = latest + offset * core_period - spi_bit_offset(47);
+      if (start < $realtime) fail($sformatf("bench: offset %0d write planned %0.1f ns late", offset,
+                                            $realtime - start));
+      else #(start - $realtime);
+      reg_write(REG_CONTROL, 32'h0000_0401);
+      reg_read(REG_STATUS, value);
+      if (value[4:0] == 5'h00) begin
+        aligned++;
+        note($sformatf("loss_after_apply: offset %0d, aligned and lost, STATUS %h", offset, value));
+      end else if (value[4:0] == 5'h08) begin
+        early++;
+        note($sformatf("loss_after_apply: offset %0d, reset before the alignment step, STATUS %h",
+                       offset, value));
+      end else
+        fail($sformatf("loss_after_apply: offset %0d: STATUS %h, expected 00 (lost) or 08 (never aligned)",
+                       offset, value));
+    end
+
+    // Check that the sweep reached both sides of the alignment step
+    note($sformatf("loss_after_apply: %0d trials aligned and lost, %0d reset before the alignment step",
+                   aligned, early));
+    if (aligned == 0 || early == 0)
+      fail("loss_after_apply: the sweep does not reach both sides of the alignment step");
+    expect_reg(REG_MODEL_EPOCH, 32'(aligned), "loss_after_apply: MODEL_EPOCH, one apply per alignment");
+    expect_reg(REG_IRQ_STATUS, 32'h12, "loss_after_apply: IRQ_STATUS", 32'h1F);
+    check_loss_cause(16'h0002, 16'h0004, "loss_after_apply", cause);
+  endtask
+
+  // Lose alignment a few steps after the shared marker at which the chip realigns
+  localparam int SUSPECT_ROUNDS = 3;
+
+  // End frame n early, realign with an apply, and lose alignment again 1, 3 or 5 steps later, before
+  // any frame starts, so that SUSPECT_FRAME must move on to n + 1
+  task automatic test_suspect_marker();
+    logic [31:0] value;
+    logic [31:0] cause;
+    longint marker;
+    longint loss_line;
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
+    configure_run(4, 128);
+    reg_write(REG_MODEL_APPLY, 32'd1);
+    start_stream(MODE_SYNTH);
+    marker = 300;
+    for (int frame = 0; frame < SUSPECT_ROUNDS; frame++) begin
+      int steps;
+      steps = 2 * frame + 1;
+
+      // End the frame 200 steps into it with a marker on lanes 0 and 1 only
+      add_marker(marker, 4'hF);
+      loss_line = marker + SETTLE_STEPS + 200;
+      add_marker(loss_line, 4'b0011);
+      wait_line(loss_line + 20);
+      reg_write(REG_MODEL_APPLY, 32'd1);
+
+      // Realign at the apply step and lose alignment the given steps after it
+      marker = free_line() + 100;
+      add_marker(marker, 4'hF);
+      add_marker(marker + steps, 4'b0011);
+      wait_line(marker + steps + 20);
+      note($sformatf("suspect_marker: frame %0d ended early, realigned at line %0d, marker on lanes 0 and 1 at %0d",
+                     frame, marker, marker + steps));
+      reg_read(REG_STATUS, value);
+      check_word($sformatf("suspect_marker: STATUS after a loss %0d steps after the apply step", steps),
+                 64'(value), 0, 64'h1F);
+      expect_reg(REG_SUSPECT_FRAME, 32'(frame + 1),
+                 $sformatf("suspect_marker: SUSPECT_FRAME after a loss %0d steps after the marker", steps));
+      if (frame + 1 < SUSPECT_ROUNDS) begin
+        reg_write(REG_MODEL_APPLY, 32'd1);
+        marker = free_line() + 100;
+      end
+    end
+    check_loss_cause(16'h8800, 16'h0000, "suspect_marker", cause);
+    expect_reg(REG_MODEL_EPOCH, 32'(2 * SUSPECT_ROUNDS), "suspect_marker: MODEL_EPOCH");
+  endtask
+
   // Check the ports
 
   // Count core cycles for the irq clear window
@@ -2336,6 +2466,8 @@ module xcorr_tb;
 
   initial begin
     bit known;
+    string test_names[$];
+    int name_start;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     compare_full = $test$plusargs("compare_full");
     case (test_name)
@@ -2352,30 +2484,42 @@ module xcorr_tb;
       end
     join_none
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period));
-    known = 1'b1;
-    case (test_name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "latency": test_latency();
-      "align_max_delay": test_align_max_delay();
-      "model_straddle": test_model_straddle();
-      "disturb": test_disturb();
-      "ring": test_ring();
-      "fold_read": test_fold_read();
-      "dark_channel": begin
-        case_prologue(0.0, 0.0, 0.0, 0.0);
-        test_dark_channel();
-        test_saturation();
+
+    // Run a comma-separated list of tests in order, each from its own power-on reset
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(name_start, index - 1));
+        name_start = index + 1;
       end
-      "resets": test_resets();
-      "loss_in_fold": test_loss_in_fold();
-      "lag_check": test_lag_check();
+    foreach (test_names[position]) begin
+      if (test_names.size() > 1) note({"test ", test_names[position]});
+      known = 1'b1;
+      case (test_names[position])
+        "workload": test_workload();
+        "registers": test_registers();
+        "latency": test_latency();
+        "align_max_delay": test_align_max_delay();
+        "model_straddle": test_model_straddle();
+        "disturb": test_disturb();
+        "ring": test_ring();
+        "fold_read": test_fold_read();
+        "dark_channel": begin
+          case_prologue(0.0, 0.0, 0.0, 0.0);
+          test_dark_channel();
+          test_saturation();
+        end
+        "resets": test_resets();
+        "loss_in_fold": test_loss_in_fold();
+        "loss_after_apply": test_loss_after_apply();
+        "suspect_marker": test_suspect_marker();
+        "lag_check": test_lag_check();
 `ifdef SCAN_ENABLE_RUN
-      "scan_enable": test_scan_enable();
+        "scan_enable": test_scan_enable();
 `endif
-      default: known = 1'b0;
-    endcase
-    if (!known) fail({"unknown test ", test_name});
+        default: known = 1'b0;
+      endcase
+      if (!known) fail({"unknown test ", test_names[position]});
+    end
     foreach (port_failures[message])
       $display("port check failed %0d times: %s", port_failures[message], message);
     $display("FIGURE cycles %0d", core_edges);
