@@ -161,7 +161,9 @@ parasitics, a merged net kept the two routes of its halves and the update
 stopped on it (GRT-0267, run X19). The changed nets are routed once after
 all repairs, because a timing repair on nets rerouted in between stopped on
 a net with disconnected segments (GRT-0267). The stage then repairs antennas with ``sg13g2_antennanp``
-diodes, fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` before
+diodes, allowing congestion in the repair's own incremental routes as in the
+others (without it, run U's first route stage searched for over 25 minutes
+for the last of 61 overflows), fills the rows with ``sg13g2_fill_2`` and ``sg13g2_fill_1`` before
 detailed routing (decap cells break rule M1.b), and routes in detail on
 Metal2 to TopMetal1, and counts the nets that break the antenna rule.
 TopMetal1 is open to signals because the SRAMs block both vertical layers

@@ -1,6 +1,13 @@
 Power recovery runs
 ===================
 
+The power recovery is deferred. The design returned to release 1.1 for the
+defect repair of release 1.1.1 (commit ``205f6b6``), so the RTL, the tree
+stage and ``make power-estimate`` described here are those of commit
+``4de499a``, where every run below was made. The scripts
+``power_breakdown.py``, ``power_estimate.sh``, ``power_estimate.tcl``,
+``power_saif.py`` and ``clock_stages.tcl`` stay in ``scripts/``.
+
 Release 1.1 (run T) draws 62.974 mW at the typical corner with the workload
 run's activity, the sign-off's ``power_mw``. ``power/t_breakdown.txt`` puts
 29.6 mW of it at the clock pins of registers that hold their value in most
