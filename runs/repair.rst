@@ -1,0 +1,50 @@
+Release 1.1.1 runs
+==================
+
+Release 1.1.1 is release 1.1's design with the RTL repair of the
+specification's RTL freeze table: the loss of alignment travels to frame
+control in the step tag pipeline, and the aligner masks the FIFO outputs of a
+lane in reset. Its layout is run U, ``make signoff`` of the release commit
+in a clean clone on 8 threads with ``build/`` linked to an empty cache folder,
+with release 1.1's flow.
+
+Run U
+-----
+
+Synthesis, floorplan, power grid, placement and the tree stage ran at commit
+``50ca654``. The scan netlist fills 52.76% of the fixed core at the floorplan
+(release 1.1: 52.77%). Against run X20, whose stages run T repeated, at slow:
+
+================================  ==============  ==============
+figure (slow)                     X20 (T)         U
+================================  ==============  ==============
+placement, ``core_clk``           -0.381          -0.785
+clock tree, every group           -1.793          -1.750
+tree ``core_clk`` spread,         0.591, 3.613    0.316, 3.330
+insertion
+global routes, before repair      -1.907          -2.398
+global routing overflow           0               61
+route stage, after repair         -0.081          -0.898
+================================  ==============  ==============
+
+The tree stage's worst path is a shift path: the scan lockup latch
+``scan_lockup_0_1`` (``lane1_clk``) drives 0.72 pF to the scan input of
+lane 0's ``capture_data[0]``, a 5.1 ns slew at slow. The worst
+``core_clk`` path at the tree stage runs from ``u_delay_line0.word_slide``
+through the interpolator's weight select into ``u_interp0.product_zero``
+(-1.067 ns with parasitics estimated from placement).
+
+Antenna repair in the route stage
+---------------------------------
+
+The first global route of U left 61 overflow (Metal5 41, Metal4 11,
+TopMetal1 6, Metal2 3, at most one track in any tile), which release 1.1's
+routes did not have. The route stage allows congestion in its routes, but
+its antenna repair did not: after inserting 442 diodes it sat for over 25
+minutes in ``repairAntennas``, ``updateDirtyRoutes`` and FastRoute's maze
+routing (stack read by gdb), the search for the last overflow that C's
+incremental route after repair had run into. The run was stopped there, the
+antenna repair of the route stage and of the ECO was given
+``-allow_congestion`` (commit ``3816cde``), and ``make signoff`` was started
+again in the same clone at that commit. Every stage before the route stage
+kept its result, since their inputs did not change.

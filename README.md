@@ -13,19 +13,17 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run T, release 1.1 (make picture's script on its final GDS)](runs/signoff/layout.png)
 
-**Status: release 1.1 is signed off.** It is commit `e6ecfa2`, built by
+**Status: release 1.1 is signed off; release 1.1.1, the defect repair, is
+not yet signed off.** Release 1.1 is commit `e6ecfa2`, built by
 `make signoff` from a clean clone of that commit on 8 threads with `build/`
 linked to an empty cache folder (run T): `signoff run --record` SIGNOFF PASS
 (29 checks), every one of the project's own checks passes, `make signoff`
 ends "signed off", and `signoff run --release` on the same build SIGNOFF PASS
-(30 checks). Later commits change records, the power breakdown script and
-`make drc-extra`'s core count, and then start release 1.2 (power recovery),
-which is not signed off: the RTL's group clock gates, leaf clock gates with
-a buffer behind each copy in the tree stage, the step counter's synthesis,
-the ECO's reset bypass search, and a power goal of 50.4 mW in the sign-off
-configuration; see
-[Release 1.2 (in progress)](#release-12-in-progress) and
-[Open items](#open-items).
+(30 checks). Release 1.1.1 is release 1.1's design with three RTL defects
+repaired and the documents corrected; its layout run (run U) is described in
+[Release 1.1.1](#release-111). The power recovery that followed release 1.1
+is deferred and is not part of either release (see
+[Open items](#open-items)).
 
 ## Targets against results
 
@@ -109,7 +107,7 @@ of this repository.
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/xcorr_chip.toml --record` with the project's own checks beside it |
 | `make drc-extra` | the sign-off's DRC with the kit's extra rule sets, one set at a time, from a configuration made from the chip's (hours; run once on a release build) |
 | `make check-outline` | the frozen outline's utilization on the floorplan |
-| `make power-estimate` | a power estimate of the tree stage at typical: its netlist through the workload run in Verilator, then OpenSTA with parasitics from placement (`runs/power.rst`) |
+| `scripts/power_estimate.sh DATABASE CHECKOUT WORKDIR` | a power estimate of a placed or clock-tree database at typical: its netlist through the workload run in Verilator, then OpenSTA with parasitics from placement (used for the deferred power recovery, `runs/power.rst`) |
 | `make picture` | a picture of the final GDS |
 
 `make ci` (through `.ci/run`) from a clean clone with an empty `HOME` took
@@ -162,80 +160,53 @@ Release 1.0 was recorded from run D (route stage D2 at commit `15d8f6e`) and
 was not signed off: SIGNOFF FAIL, and `--release` SIGNOFF FAIL
 (`runs/signoff/d2_report.txt`, `d2_release.txt`).
 
-## Release 1.2 (in progress)
+## Release 1.1.1
 
-Release 1.2 is to draw at most 50.4 mW at typical with the workload
-activity (20% below release 1.1's 62.974 mW), with every target of release
-1.1 kept. It is not signed off, and no clean `make signoff` of the current
-tree code has run. What has landed:
+Release 1.1.1 repairs three defects of release 1.1's RTL and carries no other
+change to the design. The specification's section on the RTL freeze lists
+both RTL changes with their reasons.
 
-* RTL: 28 group clock gates through the clock gate wrapper over registers
-  that hold between accesses, events and steps (specification, Clock gates
-  and RTL freeze), with the review cases in `doc/design_review.rst`; the
-  locked testbench and cases pass unchanged.
-* Synthesis: frame control's cells skip the generic ABC pass, so that the
-  48-bit step counter increment keeps its prefix tree (`2a9bc2f`; the chain
-  had cost -0.934 ns at R12's placement; R14's placement -0.376 ns).
-* Tree stage (`b70c7f1`): each clock gate is copied per group of at most 8
-  registers within 120 um, as a leaf of the core tree, and each copy drives
-  its registers through a buffer of its own (specification, Clock trees).
-* ECO (`f7ff85b`): the reset bypass search reaches every synchronizer.
-* `make power-estimate`, a pre-route power estimate of the tree stage, and
-  `scripts/clock_stages.tcl` / `.py`, which compare a clock tree stage by
-  stage between two layouts.
-* The goal `power_mw <= 50.4` in `signoff/xcorr_chip.toml`.
+* A loss of alignment reached frame control while the steps taken before it
+  were still in the six-stage tag pipeline. An apply step just ahead of a
+  loss then left `STATUS.RUN_STATE` at settling, and a shared marker just
+  ahead of a loss reached `SUSPECT_FRAME` one marker late. The loss now
+  travels in the tag pipeline, so frame control takes it after every step
+  before it. The bench runs `loss_after_apply` and `suspect_marker` fail on
+  release 1.1's RTL and pass on the repair.
+* A lane reset clears the FIFO's read side through clear-to-Q arcs that no
+  timing check times, and the aligner sampled that lane's `head_valid` at the
+  next edge. The aligner now masks each lane's FIFO outputs with the
+  registered `LANE_RESET` bit. `make ci-formal` proves, with SymbiYosys, that
+  no output or register of the aligner depends on a lane's FIFO outputs while
+  its bit is set, and fails on release 1.1's aligner (`formal/README.rst`).
+* The specification and the interface document state what the design does
+  after the repair: `DELAY_NOW` is not defined after `scan_en` has been high,
+  the range of a shadow `V`, when the `STATUS` fields change, the register
+  address after 0xFF, a run whose baseline turns cold, and which step first
+  uses a `BASELINE_SHIFT` write.
 
-The runs that decided this, with power beside timing, are in
-[runs/power.rst](runs/power.rst):
-
-| run | what | `core_clk` spread / insertion at slow | power (estimate at the tree stage) |
-|---|---|---|---|
-| Q | release 1.1's tree stage | 0.591 / 3.613 ns (tree); 0.459 / 3.318 ns signed off (T) | 63.857 mW; 62.974 mW signed off |
-| G1 to G3 | gates with their own subtrees (G1, G2 fed from the trunk) | 1.063 to 1.712 ns, up to 5.78 ns | 49.4 mW (G1's settings) |
-| R12 | clean `make signoff` of `a17cbed` (G6's tree code) | 0.880 / 3.267 ns (tree); 1.070 / 3.689 ns routed | 51.56 mW |
-| G9 | leaves evened, lighter leaves | 0.546 / 3.188 ns (tree); 1.182 / 3.612 ns routed | about 49.4 mW at sign-off |
-| R14 | clean `make signoff` of `2a9bc2f` (G11's tree code) | 0.678 / 3.130 ns (tree); 0.921 / 3.088 ns routed; stopped in the ECO | 50.585 mW |
-| G15 | R14's placement with the head's tree code (a buffer behind every copy, copies within 120 um, six leaf passes) | 0.496 / 3.165 ns (tree); 0.740 / 3.075 ns routed | 49.972 mW, about 49.1 mW at sign-off |
-
-R14 stopped at the start of its ECO (the reset bypass search found no input
-on its netlist); it was resumed with the mended search as a record run, not
-as a release, and its ECO put a buffer behind 697 gate copies for clock pin
-slew before it was stopped in the mending rounds at the end of the session.
-G15's layout went on through the ECO (no clock pin to mend, setup -0.606 ns
-at slow after the antenna part's third reroute, still running at the end of
-the session); neither reached the skew stage or a sign-off power figure
-(runs/power.rst, "ECO of R14 and G15"). The gate copies of the earlier tree code, which drive their
-registers themselves, give up to 0.337 ns of clock pin slew at slow (R14),
-over the sign-off's 150 ps at typical; the head's tree code gives 0.129 ns
-(G15). Release 1.2 is not signed off: it needs a clean `make signoff` of the
-head (about 5.5 hours on 8 threads) and `--release` on its build.
+The layout is a new run of release 1.1's flow on the repaired RTL (run U,
+`make signoff` of the release commit from a clean clone on 8 threads with
+`build/` linked to an empty cache folder). It has not ended at the time of
+this record; [runs/](runs/README.rst) gives its figures as far as it ran.
 
 ## Open items
 
-* Power recovery (release 1.2): not signed off; see
-  [Release 1.2 (in progress)](#release-12-in-progress). Next: a clean
-  `make signoff` of the head with the power figure at sign-off, the power
-  breakdown after, and `--release` on its build. G15's estimate leaves about
-  1.3 mW to the goal before the skew stage's buffers.
-* The routed `core_clk` spread comes from a few clock nets whose routed
-  wire capacitance is far above the estimate (G9: one `sg13g2_buf_16` net
-  from 0.115 to 0.352 pF), not from the typical stage; no route-stage means
-  against it was tried, and the skew stage is left to mend it.
-* Leaf gate copies (design review rows 47 to 53): the gating checks of the
-  copies (+0.082 ns at slow at the tree stage in G9), the sign-off's equiv
-  check with copies, and the scan shift simulation with copies have not run
-  on a full layout. The fall of `scan_en` before a capture cycle is not timed
-  in either mode.
-* Leaf gate copies' buffers: no fresh review was given the buffer that each
-  copy now drives (it changes no register's clocking and no enable); the
-  gating checks, equiv and scan shift with them have not run on a full
-  layout.
-* The ECO's reset bypass search (four cells deep) gave one synchronizer of
-  nine its delay cells on R12's routed layout and none on R14's, while T
-  (release 1.1) gave all nine theirs (T's ECO log); the gated RTL's netlist
-  puts one to two more buffers between the `rst_n` pad and the bypass
-  gates. The search now goes eight cells deep and fails on a synchronizer
-  without a bypass; it has not yet run through a full sign-off.
+* Release 1.1.1 is not signed off until run U's `make signoff` and its
+  `--release` run pass.
+* The power recovery (group clock gates in the RTL, leaf gate copies in the
+  tree stage, a power goal of 50.4 mW) is deferred. Its last state is commit
+  `4de499a`, where neither its clean run R14 nor its tree run G15 reached a
+  routed layout that met the clock targets; its runs are recorded in
+  `runs/power.rst`. The power breakdown (`scripts/power_breakdown.py`),
+  the pre-route estimate (`scripts/power_estimate.sh`) and the clock stage
+  comparison (`scripts/clock_stages.tcl`, `.py`) stay in the tree.
+* The formal check of the lane reset mask reads the aligner alone. That its
+  `lane_reset` input is the register that starts the clear, and that only
+  the aligner reads the FIFO outputs, rests on the RTL's wiring, which was
+  read and not proved. It does not cover the lane reset's release, and the
+  netlist is not checked for a hazard at a register input while a masked
+  FIFO output changes.
 * The kit's extra DRC rule sets passed on Q's GDS (run DX, 14,033 s with the
   six sets side by side; the front-end and latch-up sets took 227 and 145
   minutes). On T's own build, whose GDS differs from Q's only in time
@@ -264,11 +235,7 @@ head (about 5.5 hours on 8 threads) and `--release` on its build.
   release counts. The scan-enable run of the extra bench catches one of
   them, so two survive every bench; `tb/README.rst` gives the reasoning for
   each.
-* `make ci` through `.ci/run`, from a clean clone of commit `a5d936b` (the
-  head's RTL and flow; later commits change records only) with an empty
-  `HOME`, passed in 1,051 s beside an 8-thread ECO run (1,070 s at
-  `cc76d28`, 1,172 s at `140aad6`), against an aim of 20 minutes; the
-  margin is small. An earlier attempt at `a4efd59` started with an emptied
-  environment as well (`env -i`), which drops the machine's `FLOW_HOME`,
-  and stopped in synthesis; it is not a CI result. The gated RTL's bench runs take 54 to 69 s in all against the 40 s
-  that the sign-off's note names, which slows gatesim and mutants.
+* `make ci` through `.ci/run`, from a clean clone of commit `f402a1b` with an
+  empty `HOME`, passed in 1,012 s beside run U's 8-thread route stage,
+  against an aim of 20 minutes; the margin is small. The twelve bench runs
+  took 39.7 s in all in a function run of the same RTL and bench.
