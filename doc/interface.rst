@@ -11,27 +11,27 @@ Ports
 
 The ports are the pads' outside pins.
 
-====================  =====  =======================  =================================
-port                  dir    pad cell                 function
-====================  =====  =======================  =================================
-``core_clk``          in     ``sg13g2_IOPadIn``       core clock, 117.5 MHz
-``rst_n``             in     ``sg13g2_IOPadIn``       reset, active low, asynchronous
-``lanek_clk``         in     ``sg13g2_IOPadIn``       lane k forwarded clock, 100 MHz
-``lanek_data[7:0]``   in     ``sg13g2_IOPadIn``       lane k sample, unsigned
-``lanek_marker``      in     ``sg13g2_IOPadIn``       lane k one-second marker
-``spi_sclk``          in     ``sg13g2_IOPadIn``       SPI clock, mode 0, up to 10 MHz
-``spi_cs_n``          in     ``sg13g2_IOPadIn``       SPI chip select, active low
-``spi_mosi``          in     ``sg13g2_IOPadIn``       SPI data in
-``spi_miso``          out    ``sg13g2_IOPadOut16mA``  SPI data out, always driven, low
-                                                      while ``spi_cs_n`` is high
-``irq``               out    ``sg13g2_IOPadOut16mA``  interrupt, active high
-``scan_en``           in     ``sg13g2_IOPadIn``       scan shift enable
-``test_mode``         in     ``sg13g2_IOPadIn``       test mode (reset bypass)
-``scan_in[2:0]``      in     ``sg13g2_IOPadIn``       scan chain inputs
-``scan_out[2:0]``     out    ``sg13g2_IOPadOut4mA``   scan chain outputs
-``VDD``, ``VSS``      —      ``sg13g2_IOPadVdd/Vss``  core supply, 1.2 V
+====================  =====  ===========================  =================================
+port                  dir    pad cell                     function
+====================  =====  ===========================  =================================
+``core_clk``          in     ``sg13g2_IOPadIn``           core clock, 117.5 MHz
+``rst_n``             in     ``sg13g2_IOPadIn``           reset, active low, asynchronous
+``lanek_clk``         in     ``sg13g2_IOPadIn``           lane k forwarded clock, 100 MHz
+``lanek_data[7:0]``   in     ``sg13g2_IOPadIn``           lane k sample, unsigned
+``lanek_marker``      in     ``sg13g2_IOPadIn``           lane k one-second marker
+``spi_sclk``          in     ``sg13g2_IOPadIn``           SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``          in     ``sg13g2_IOPadIn``           SPI chip select, active low
+``spi_mosi``          in     ``sg13g2_IOPadIn``           SPI data in
+``spi_miso``          out    ``sg13g2_IOPadOut16mA``      SPI data out, always driven, low
+                                                          while ``spi_cs_n`` is high
+``irq``               out    ``sg13g2_IOPadOut16mA``      interrupt, active high
+``scan_en``           in     ``sg13g2_IOPadIn``           scan shift enable
+``test_mode``         in     ``sg13g2_IOPadIn``           test mode (reset bypass)
+``scan_in[2:0]``      in     ``sg13g2_IOPadIn``           scan chain inputs
+``scan_out[2:0]``     out    ``sg13g2_IOPadOut4mA``       scan chain outputs
+``VDD``, ``VSS``      —      ``sg13g2_IOPadVdd/Vss``      core supply, 1.2 V
 ``IOVDD``, ``IOVSS``  —      ``sg13g2_IOPadIOVdd/IOVss``  pad supply, 3.3 V
-====================  =====  =======================  =================================
+====================  =====  ===========================  =================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low and ``scan_in`` is
 ignored. The supply ports are pads only and have no RTL port.
@@ -124,38 +124,38 @@ Registers
 Registers are 32 bits wide. Writes to read-only or unused addresses are
 ignored, and unused addresses and bits read 0.
 
-=====  =================  ======  ==============  ======================================
-addr   name               access  reset           contents
-=====  =================  ======  ==============  ======================================
-0x00   ``ID``             RO      ``0x5843_00LL``  ``LL`` is ``LAGS``
-0x01   ``CONTROL``        RW      ``0x0000_0E00``  [3:0] ``LANE_RESET``, [11:8]
-                                                  ``BASELINE_SHIFT``
-0x02   ``FRAME_LENGTH``   RW      2048            [23:0] folds per frame
-0x03   ``IRQ_STATUS``     RW1C    0               event bits (below)
-0x04   ``IRQ_ENABLE``     RW      0               one enable per event bit
-0x05   ``STATUS``         RO      0               state bits (below)
-0x06   ``LOSS_CAUSE``     RW1C    0               [4k+3:4k] causes for lane k
-0x07   ``FRAME_DONE``     RO      ``0xFFFF_FFFF``  newest frame that ended normally
-                                                  and is fully normalized
-0x08   ``FRAME_ACK``      RW      ``0xFFFF_FFFF``  newest frame the host has read
-0x09   ``RING_OVERRUNS``  RO, W   0               [15:0] frames overwritten
-                                                  unread, saturating; a write
-                                                  clears it
-0x0A   ``SUSPECT_FRAME``  RO      ``0xFFFF_FFFF``  first frame that may hold
-                                                  slipped samples, set at each
-                                                  loss
-0x0B   ``MODEL_APPLY``    RW      0               [0] apply pending
-0x0C   ``MODEL_EPOCH``    RO      0               [7:0] applies since reset
-0x0D   ``CYCLE``          RO      0               core cycles since reset
-0x10+c ``MARK_CYCLE_c``   RO      0               ``CYCLE`` at channel c's marker
-                                                  product (below)
-0x18+c ``DELAY_NOW_c``    RO      0               [13:0] active ``D[47:34]``
-0x20+8c ``D_LO_c``        RW      0               shadow ``D[31:0]``
-0x21+8c ``D_HI_c``        RW      0               shadow ``D[47:32]`` in [15:0]
-0x22+8c ``V_LO_c``        RW      0               shadow ``V[31:0]``
-0x23+8c ``V_HI_c``        RW      0               shadow ``V[47:32]`` in [15:0]
-0x24+8c ``A_c``           RW      0               shadow ``A[31:0]``
-=====  =================  ======  ==============  ======================================
+=======  =================  ======  ===============  ======================================
+addr     name               access  reset            contents
+=======  =================  ======  ===============  ======================================
+0x00     ``ID``             RO      ``0x5843_00LL``  ``LL`` is ``LAGS``
+0x01     ``CONTROL``        RW      ``0x0000_0E00``  [3:0] ``LANE_RESET``, [11:8]
+                                                     ``BASELINE_SHIFT``
+0x02     ``FRAME_LENGTH``   RW      2048             [23:0] folds per frame
+0x03     ``IRQ_STATUS``     RW1C    0                event bits (below)
+0x04     ``IRQ_ENABLE``     RW      0                one enable per event bit
+0x05     ``STATUS``         RO      0                state bits (below)
+0x06     ``LOSS_CAUSE``     RW1C    0                [4k+3:4k] causes for lane k
+0x07     ``FRAME_DONE``     RO      ``0xFFFF_FFFF``  newest frame that ended normally
+                                                     and is fully normalized
+0x08     ``FRAME_ACK``      RW      ``0xFFFF_FFFF``  newest frame the host has read
+0x09     ``RING_OVERRUNS``  RO, W   0                [15:0] frames overwritten
+                                                     unread, saturating; a write
+                                                     clears it
+0x0A     ``SUSPECT_FRAME``  RO      ``0xFFFF_FFFF``  first frame that may hold
+                                                     slipped samples, set at each
+                                                     loss
+0x0B     ``MODEL_APPLY``    RW      0                [0] apply pending
+0x0C     ``MODEL_EPOCH``    RO      0                [7:0] applies since reset
+0x0D     ``CYCLE``          RO      0                core cycles since reset
+0x10+c   ``MARK_CYCLE_c``   RO      0                ``CYCLE`` at channel c's marker
+                                                     product (below)
+0x18+c   ``DELAY_NOW_c``    RO      0                [13:0] active ``D[47:34]``
+0x20+8c  ``D_LO_c``         RW      0                shadow ``D[31:0]``
+0x21+8c  ``D_HI_c``         RW      0                shadow ``D[47:32]`` in [15:0]
+0x22+8c  ``V_LO_c``         RW      0                shadow ``V[31:0]``
+0x23+8c  ``V_HI_c``         RW      0                shadow ``V[47:32]`` in [15:0]
+0x24+8c  ``A_c``            RW      0                shadow ``A[31:0]``
+=======  =================  ======  ===============  ======================================
 
 ``c`` is the channel, 0 to 3. ``LL`` is 06 for ``LAGS = 6``.
 

@@ -215,10 +215,18 @@ G12     a buffer behind every gate copy: pin        clock tree     -0.379    —
 G15     copies within 120 um, six leaf passes:      clock tree     -0.707    —          +0.016     —         —      —
         0.496 ns, 49.97 mW estimated
 G15     routed: core_clk 0.740 ns                   routed         -0.852    —          -0.258     —         —      —
+U       ``make signoff`` at ``50ca654`` (release    place          -0.785    -6.940     —          —         —      52.76%
+        1.1 with the defect repair)
+U       tree stage: core_clk 0.316 ns               clock tree     -1.750    -11.925    +0.007     —         —      —
+U       route stage after repair, stopped in the    global route   -0.898    -10.529    -0.236     61        —      —
+        antenna repair's overflow search
+U       route stage at ``3816cde`` (antenna repair  routed         -1.282    -12.228    -0.298     —         0      —
+        allows congestion): core_clk 0.963 ns
+U       ECO, repair part                            routed         -0.047    —          -0.003     —         0      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst`` and E9 in
+X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst``, U in ``repair.rst`` and E9 in
 ``eco.rst``. G1 to G15, R12, R13 and R14 are recorded in ``power.rst``, where the power
 estimates stand beside the timing figures (G runs on 4 threads). From X7 on, slack is the worst over every path group.
 
@@ -253,6 +261,7 @@ Records
 -------
 
 * ``lags.rst``: the size at each ``LAGS`` and the choice of 6.
+* ``repair.rst``: run U, the layout of release 1.1.1 (the defect repair).
 * ``place.rst``: the placement runs, their causes and fixes.
 * ``route.rst``: the clock tree and routing runs.
 * ``place/``: report excerpts of P7 (timing, utilization, lanes, worst path),

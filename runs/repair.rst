@@ -48,3 +48,36 @@ antenna repair of the route stage and of the ECO was given
 ``-allow_congestion`` (commit ``3816cde``), and ``make signoff`` was started
 again in the same clone at that commit. Every stage before the route stage
 kept its result, since their inputs did not change.
+
+The second route stage (antenna repair 114 s, detailed routing 2,085 s, 0
+violations after the last pass, 4,029 s in all) and the ECO's repair part
+(1,478 s) gave, at slow unless named:
+
+================================  ==============  ==============
+figure                            X20 and H (T)   U
+================================  ==============  ==============
+routed (route stage), setup       -0.229          -1.282
+hold after routing, slow, fast    -0.283, -0.165  -0.200, -0.298
+routed ``core_clk`` spread        0.695           0.963
+antenna nets after routing        not recorded    202
+ECO, after repair                 0.269           -0.126
+ECO, first rerouted               -0.161          -0.160
+ECO, second repair                0.305           -0.131
+ECO, second rerouted, setup       0.305           -0.047
+ECO, second rerouted, fast hold   -0.004          -0.003
+================================  ==============  ==============
+
+The routed -1.282 ns is the tree stage's scan path from the lockup latch,
+on a wire whose slew and capacitance break their limits; the ECO's
+electrical repair buffers it, and its setup repair starts from -0.412 ns
+(``u_bank_p03.launch_write``). The reset bypass search found all nine
+synchronizers (three delay cells ahead of each bypass input), as in T. After
+the repair part, the worst setup paths end in channel 1's delay model sums
+(``g_channel[1].delay_sum_low[24]``). The routed ``core_clk`` spread grew
+from 0.316 ns at the tree stage to 0.588 ns on global routes, 0.623 ns on
+the routed clock nets alone and 0.963 ns on the full routes, against 0.695
+ns in T before its skew stage took it to 0.459 ns.
+
+At the time of this record the ECO's second part (long-wire round, antenna
+rounds, mending) was running; the skew stage, the finish, the views and the
+sign-off had not run.
