@@ -2104,6 +2104,9 @@ module xcorr_tb;
     note("resets: lane 0 reset while its FIFO holds marked samples, lanes 1 to 3 marked after it");
     check_held_samples_dropped();
 
+    note("resets: each lane marked on every sample captured in its reset, all four just after it");
+    for (int lane = 0; lane < 4; lane++) check_first_sample_taken(lane);
+
     note("resets: rst_n with the four lane resets set");
     reg_write(REG_CONTROL, 32'h0000_040F);
     pulse_reset(50.0);
@@ -2177,6 +2180,63 @@ module xcorr_tb;
     check_loss_cause(16'h0020, 16'h0040, "lane 1 reset, then lane 0 reset while seeking", cause);
     reg_write(REG_LOSS_CAUSE, cause);
     wait_status(32'h01, 32'h01, 20.0, "realignment after the held markers", ok);
+  endtask
+
+  // Reset one lane with a marker on every sample that it captures from 60 ns after the setting
+  // write's last bit to before the clearing write's last bit, and mark all four lanes on the first
+  // line launched 100 ns after that bit. The lane leaves reset before it captures that line, so the
+  // chip must align there and lose nothing. A lane that delivered a sample captured in its reset
+  // would align on it and lose alignment at the next step, when the other lanes show no marker.
+  task automatic check_first_sample_taken(int lane);
+    longint now_line;
+    longint first_line;
+    longint last_line;
+    longint mark_line;
+    realtime set_bit;
+    realtime clear_bit;
+    real write_ns;
+    real late_ns;
+    logic [31:0] cause;
+    logic [31:0] value;
+    bit ok;
+
+    wait_status(32'h01, 32'h01, 20.0, $sformatf("aligned before lane %0d's marked reset", lane), ok);
+    reg_write(REG_LOSS_CAUSE, 32'h0000_FFFF);
+
+    // Keep the shared markers out of the two writes and the reads after them
+    now_line = lane_line(0);
+    for (longint line = next_periodic_marker(now_line - 1, marker_first, marker_period);
+         line < now_line + 2500; line += marker_period)
+      remove_marker(line, 4'hF);
+
+    // Plan the markers from the last bits of the two writes
+    write_ns = spi_bit_offset(47) + SPI_HALF_NS + SPI_TAIL_NS + SPI_GAP_NS;
+    set_bit = $realtime + spi_bit_offset(47);
+    clear_bit = set_bit + write_ns;
+    first_line = lane_line(lane) + 1;
+    while (line_time(lane, first_line) < set_bit + 60.0) first_line++;
+    last_line = first_line;
+    while (line_time(lane, last_line + 2) < clear_bit) last_line++;
+    mark_line = last_line + 1;
+    while (line_time(lane, mark_line) < clear_bit + 100.0) mark_line++;
+    for (longint line = first_line; line <= last_line; line++) add_marker(line, 4'b0001 << lane);
+    add_marker(mark_line, 4'hF);
+    note($sformatf("lane %0d marked on lines %0d to %0d in its reset, all lanes on line %0d", lane,
+                   first_line, last_line, mark_line));
+
+    reg_write(REG_CONTROL, 32'h0000_0400 | (32'd1 << lane));
+    reg_write(REG_CONTROL, 32'h0000_0400);
+    late_ns = spi_start_time + spi_bit_offset(47) - clear_bit;
+    if (late_ns > 1.0 || late_ns < -1.0)
+      fail($sformatf("bench: clearing write's last bit %0.1f ns off its plan", late_ns));
+
+    // Check the alignment at the marked line
+    reg_read(REG_STATUS, value);
+    check_word($sformatf("STATUS after lane %0d's reset with marked samples", lane), 64'(value), 1,
+               64'h01);
+    check_loss_cause(16'd1 << (4 * lane + CAUSE_RESET), 16'd1 << (4 * lane + CAUSE_EMPTY),
+                     $sformatf("lane %0d reset with marked samples", lane), cause);
+    reg_write(REG_LOSS_CAUSE, cause);
   endtask
 
   // Lose alignment in folds
