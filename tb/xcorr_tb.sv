@@ -2185,8 +2185,8 @@ module xcorr_tb;
   // Reset one lane with a marker on every sample that it captures from 60 ns after the setting
   // write's last bit to before the clearing write's last bit, and mark all four lanes on the first
   // line launched 100 ns after that bit. The lane leaves reset before it captures that line, so the
-  // chip must align there and lose nothing. A lane that delivered a sample captured in its reset
-  // would align on it and lose alignment at the next step, when the other lanes show no marker.
+  // chip must align there and lose nothing. A lane that kept samples from its reset would align
+  // on one of them and then lose alignment.
   task automatic check_first_sample_taken(int lane);
     longint now_line;
     longint first_line;
