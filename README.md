@@ -200,7 +200,9 @@ this record; [runs/](runs/README.rst) gives its figures as far as it ran.
   routed layout that met the clock targets; its runs are recorded in
   `runs/power.rst`. The power breakdown (`scripts/power_breakdown.py`),
   the pre-route estimate (`scripts/power_estimate.sh`) and the clock stage
-  comparison (`scripts/clock_stages.tcl`, `.py`) stay in the tree.
+  comparison (`scripts/clock_stages.tcl`, `.py`) stay in the tree, outside
+  the build and CI; they were run at commit `4de499a`, and the estimate was
+  `make power-estimate` there.
 * The formal check of the lane reset mask reads the aligner alone. That its
   `lane_reset` input is the register that starts the clear, and that only
   the aligner reads the FIFO outputs, rests on the RTL's wiring, which was
@@ -231,10 +233,13 @@ this record; [runs/](runs/README.rst) gives its figures as far as it ran.
   because the multi-mode timer here crashed on a shift-mode path.
 * Placement guides for the normalizer and the host's units were tried and
   dropped (runs X2 and X3).
-* Three mutants of 30 survive the design's own bench, which is what a
-  release counts. The scan-enable run of the extra bench catches one of
-  them, so two survive every bench; `tb/README.rst` gives the reasoning for
-  each.
+* Three mutants of 30 survive the main bench, which is what a release
+  counts (27 of 30 caught, and 19 of 20 control mutants), on the repaired
+  RTL: the two of release 1.1 that survive every bench, and `scan_en` stuck
+  at 0 on channel 3's commit gate, which only the `DELAY_NOW` read after
+  `scan_en` caught before the specification left that value undefined. One
+  control mutant (channel 3's `word_valid` stuck at 1) survives as well.
+  `tb/README.rst` gives the reasoning for each.
 * `make ci` through `.ci/run`, from a clean clone of commit `f402a1b` with an
   empty `HOME`, passed in 1,012 s beside run U's 8-thread route stage,
   against an aim of 20 minutes; the margin is small. The twelve bench runs
