@@ -888,8 +888,8 @@ the frozen RTL) and 52.76% of the core, inside 52% within one point with 0.24
 points left.
 
 The repair of the loss order and the lane reset mask adds six flip-flops (the
-loss's tag stages) and masks eight inputs of the aligner. At the floorplan of run U the cells and
-macros fill 52.76% of the core.
+loss's tag stages) and masks eight inputs of the aligner. At the floorplan of
+run U the cells and macros fill 52.76% of the core.
 
 Scan
 ----
