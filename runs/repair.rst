@@ -78,6 +78,17 @@ from 0.316 ns at the tree stage to 0.588 ns on global routes, 0.623 ns on
 the routed clock nets alone and 0.963 ns on the full routes, against 0.695
 ns in T before its skew stage took it to 0.459 ns.
 
+The late end of the routed spread is a few subtrees. With
+``scripts/clock_stages.tcl`` on the routed database and its extracted SPEF
+(a probe run, not part of the flow), the 2,522 leaf drivers of ``core_clk``
+reach their sinks between 0.302 and 3.615 ns at slow (5% at 0.889 ns, the
+median at 2.945 ns, 95% at 3.203 ns), and 29 reach them after 3.35 ns. The
+latest twelve hang below two balancing buffers of the tree stage,
+``clkleaf_1_0_39`` and ``clkleaf_1_0_40`` (``sg13g2_buf_16``, input at
+3.13 ns, output nets at 3.46 ns), and below ``clkbuf_7_51__f`` (input at
+2.73 ns), whose 467 um net reaches its seven leaves between 2.93 and 3.28 ns.
+These are the subtrees that the skew stage sizes and bypasses.
+
 At the time of this record the ECO's second part (long-wire round, antenna
 rounds, mending) was running; the skew stage, the finish, the views and the
 sign-off had not run.
