@@ -223,6 +223,7 @@ U       route stage after repair, stopped in the    global route   -0.898    -10
 U       route stage at ``3816cde`` (antenna repair  routed         -1.282    -12.228    -0.298     —         0      —
         allows congestion): core_clk 0.963 ns
 U       ECO, repair part                            routed         -0.047    —          -0.003     —         0      —
+U       ECO, long-wire round (then stopped)         routed         +0.058    —          -0.210     —         —      —
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.

@@ -89,6 +89,13 @@ latest twelve hang below two balancing buffers of the tree stage,
 2.73 ns), whose 467 um net reaches its seven leaves between 2.93 and 3.28 ns.
 These are the subtrees that the skew stage sizes and bypasses.
 
-At the time of this record the ECO's second part (long-wire round, antenna
-rounds, mending) was running; the skew stage, the finish, the views and the
-sign-off had not run.
+The ECO's second part began from that layout with the long-wire round,
+whose detailed routing took 2,142 s::
+
+    eco: wirelength rerouted at slow: worst setup slack 0.058 ns, worst hold slack -0.210 ns
+    eco: wirelength rerouted at fast: worst setup slack 1.871 ns, worst hold slack -0.110 ns
+
+At the time of this record its first antenna round was running, and the
+rest of the ECO (antenna rounds, mending), the skew stage, the finish, the
+views and the sign-off had not run. The session's stop ends the run there;
+the stages up to ``eco_repair.odb`` are kept in its build folder.

@@ -187,8 +187,11 @@ both RTL changes with their reasons.
 
 The layout is a new run of release 1.1's flow on the repaired RTL (run U,
 `make signoff` of the release commit from a clean clone on 8 threads with
-`build/` linked to an empty cache folder). It has not ended at the time of
-this record; [runs/](runs/README.rst) gives its figures as far as it ran.
+`build/` linked to an empty cache folder). It had reached the ECO's
+antenna rounds when this record was written (routed and repaired to
++0.058 ns setup at slow after the long-wire round, `core_clk` spread
+0.963 ns routed, before the skew stage), so release 1.1.1 has no sign-off
+verdict yet; [runs/repair.rst](runs/repair.rst) gives its figures.
 
 ## Open items
 
@@ -240,7 +243,9 @@ this record; [runs/](runs/README.rst) gives its figures as far as it ran.
   `scan_en` caught before the specification left that value undefined. One
   control mutant (channel 3's `word_valid` stuck at 1) survives as well.
   `tb/README.rst` gives the reasoning for each.
-* `make ci` through `.ci/run`, from a clean clone of commit `f402a1b` with an
-  empty `HOME`, passed in 1,012 s beside run U's 8-thread route stage,
-  against an aim of 20 minutes; the margin is small. The twelve bench runs
-  took 39.7 s in all in a function run of the same RTL and bench.
+* `make ci` through `.ci/run`, from a clean clone of commit `f77efc4` (later
+  commits change documents and records only) with an empty `HOME`, passed
+  in 920 s beside run U's 8-thread ECO (1,012 s at `f402a1b`), against an
+  aim of 20 minutes. The twelve bench runs took 39.7 s in all in a function
+  run of `f402a1b` and 65 s at `719cace` beside other runs, against the 40 s
+  that the sign-off's note names.
