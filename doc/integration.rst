@@ -357,6 +357,17 @@ cache folder, gave SIGNOFF PASS from the sign-off command and from its
 ``--release`` run, and every one of the project's own checks passed.
 ``runs/closure.rst`` gives the stages and ``runs/signoff/`` the reports.
 
+Release 1.1 has three RTL defects that release 1.1.1 repairs: after a loss
+that closely follows an apply step, ``STATUS.RUN_STATE`` can stay at
+settling until the next alignment; after a loss that closely follows a
+shared marker, ``SUSPECT_FRAME`` can name the frame of the marker before, up
+to one second earlier; and a lane reset reaches the aligner through an
+untimed path, which in rare cases leaves another lane reading the wrong FIFO
+word until it is reset itself. With release 1.1, discard frames from one
+marker period before ``SUSPECT_FRAME``, and reset every lane after a lane
+reset. Release 1.1.1 is not yet signed off; its layout (run U) had not
+reached the sign-off when this guide was written.
+
 =====================================  ==========================================
 item                                   state (run T)
 =====================================  ==========================================
