@@ -363,9 +363,10 @@ settling until the next alignment; after a loss that closely follows a
 shared marker, ``SUSPECT_FRAME`` can name the frame of the marker before, up
 to one second earlier; and a lane reset reaches the aligner through an
 untimed path, which in rare cases leaves another lane reading the wrong FIFO
-word until it is reset itself. With release 1.1, discard frames from one
-marker period before ``SUSPECT_FRAME``, and reset every lane after a lane
-reset. Release 1.1.1 is not yet signed off; its layout (run U) had not
+word until it is reset itself. The second defect errs on the safe side, since
+the host then discards valid frames but keeps none with slipped samples. With
+release 1.1, read ``RUN_STATE`` as stopped while ``STATUS.ALIGNED`` is 0, and
+set and clear ``LANE_RESET`` for all four lanes together. Release 1.1.1 is not yet signed off; its layout (run U) had not
 reached the sign-off when this guide was written.
 
 =====================================  ==========================================
