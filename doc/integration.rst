@@ -366,8 +366,9 @@ untimed path, which in rare cases leaves another lane reading the wrong FIFO
 word until it is reset itself. The second defect errs on the safe side, since
 the host then discards valid frames but keeps none with slipped samples. With
 release 1.1, read ``RUN_STATE`` as stopped while ``STATUS.ALIGNED`` is 0, and
-set and clear ``LANE_RESET`` for all four lanes together. Release 1.1.1 is not yet signed off; its layout (run U) had not
-reached the sign-off when this guide was written.
+set and clear ``LANE_RESET`` for all four lanes together. Release 1.1.1 is
+not yet signed off; its layout (run U) had not reached the sign-off when this
+guide was written.
 
 =====================================  ==========================================
 item                                   state (run T)
