@@ -95,7 +95,12 @@ whose detailed routing took 2,142 s::
     eco: wirelength rerouted at slow: worst setup slack 0.058 ns, worst hold slack -0.210 ns
     eco: wirelength rerouted at fast: worst setup slack 1.871 ns, worst hold slack -0.110 ns
 
-At the time of this record its first antenna round was running, and the
-rest of the ECO (antenna rounds, mending), the skew stage, the finish, the
-views and the sign-off had not run. The session's stop ends the run there;
-the stages up to ``eco_repair.odb`` are kept in its build folder.
+Its first antenna round then unrouted 228 nets for its diodes, and their
+detailed routing was still converging when this record was written: 1,486
+violations after the first pass, 284 after the third, 188 after the sixth, 159
+after the ninth and 102 after the eleventh (release 1.1's first antenna round,
+after the same long-wire round, routed to 0). The rest of the ECO (further
+antenna rounds, mending), the skew stage, the finish, the views and the
+sign-off had not run. The run ends at the stop of the session that started
+it, and the stages up to ``eco_repair.odb`` stay in its build folder, so that
+``make signoff`` in the same clone starts again at the ECO's second part.
