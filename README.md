@@ -196,7 +196,11 @@ verdict yet; [runs/repair.rst](runs/repair.rst) gives its figures.
 ## Open items
 
 * Release 1.1.1 is not signed off until run U's `make signoff` and its
-  `--release` run pass.
+  `--release` run pass. U stopped in the ECO's first antenna round, whose
+  detailed routing was at 102 violations after 11 passes and falling; its
+  routed `core_clk` spread (0.963 ns, against 0.695 ns in T before its skew
+  stage) is left to the skew stage, and its global routes carried 61
+  overflow where T's had none (`runs/repair.rst`).
 * The power recovery (group clock gates in the RTL, leaf gate copies in the
   tree stage, a power goal of 50.4 mW) is deferred. Its last state is commit
   `4de499a`, where neither its clean run R14 nor its tree run G15 reached a
