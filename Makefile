@@ -62,7 +62,7 @@ export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION C
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn place cts route eco-repair eco skew ci-place check-floorplan check-outline clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco-repair eco mend-drc skew ci-place check-floorplan check-outline clean FORCE
 all: skew
 
 synth: $(BUILD)/synth.v
@@ -73,6 +73,7 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco-repair: $(BUILD)/eco_repair.odb
 eco: $(BUILD)/eco.odb
+mend-drc: $(BUILD)/mended.odb
 skew: $(BUILD)/final.odb
 
 $(LOGS):
@@ -110,7 +111,10 @@ $(BUILD)/eco_repair.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
 $(BUILD)/eco.inputs: $(BUILD)/eco_repair.odb FORCE | $(LOGS)
 	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
-$(BUILD)/skew.inputs: $(BUILD)/eco.odb FORCE | $(LOGS)
+$(BUILD)/mend_drc.inputs: $(BUILD)/eco.odb FORCE | $(LOGS)
+	$(call inputs,flow/mend_drc.tcl flow/eco.tcl flow/wire_rc.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+
+$(BUILD)/skew.inputs: $(BUILD)/mended.odb FORCE | $(LOGS)
 	$(call inputs,flow/skew.tcl flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,SKEW_WINDOW|SKEW_ROUNDS|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 # Run a stage with its log and time
@@ -149,6 +153,10 @@ $(BUILD)/eco_repair.odb: $(BUILD)/eco_repair.inputs
 
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call run_stage,eco,ECO_PART=antenna $(OPENROAD) flow/eco.tcl)
+
+# Mend the detailed router's last violations (flow/mend_drc.tcl)
+$(BUILD)/mended.odb: $(BUILD)/mend_drc.inputs
+	$(call run_stage,mend_drc,$(OPENROAD) flow/mend_drc.tcl)
 
 # Mend the core_clk skew on the extracted routes, in rounds (flow/skew.tcl)
 $(BUILD)/final.odb: $(BUILD)/skew.inputs

@@ -21,6 +21,7 @@ clock tree  ``flow/cts.tcl``        ``cts.odb``, ``cts.sdc``
 routing     ``flow/route.tcl``      ``routed.odb``, ``global_route.odb``
 ECO repair  ``flow/eco.tcl``        ``eco_repair.odb``
 ECO         ``flow/eco.tcl``        ``eco.odb``
+last DRC    ``flow/mend_drc.tcl``   ``mended.odb``
 clock skew  ``flow/skew.tcl``       ``final.odb``, ``final.def``, ``final.sdc``, ``final.v``
 ==========  ======================  ================================================================
 
@@ -262,7 +263,24 @@ mended endpoint back under its margin (runs M1 and M2 of the closure record
 give the steps' figures on F's final database). The stage
 writes ``eco.odb``.
 
-The clock skew stage takes ``eco.odb`` to ``final.odb``, which every later
+The last-violation stage mends what the detailed router leaves. The router
+can end its 64 passes with a violation that no pass clears: in run U the
+ECO's first antenna round ended with one short to VSS on Metal5 over bank
+p03's SRAM, where only Metal5 between the SRAM grid's straps and TopMetal1
+are free to signal wires, and every later round of the ECO kept it, since
+they route along the same global routes. The stage checks the whole layout
+with the detailed router's checker. For each violation it takes off the
+signal nets in it and, in later attempts, every signal net whose global
+route passes within 10 and then 30 um of it, and routes them again in detail
+along their global routes (the incremental global router wrote no new routes
+for nets marked by a pin connected again, in a probe on run U's
+``eco_repair.odb``); it then repairs the antennas of the rerouted nets with
+the ECO's antenna rounds and checks again. Clock and power nets are never
+taken off. The stage writes ``mended.odb``; a layout that still has
+violations is saved as it is, with their count in the log, for the
+sign-off's DRC to judge.
+
+The clock skew stage takes ``mended.odb`` to ``final.odb``, which every later
 step (views, GDS, sign-off) reads. The tree stage balances ``core_clk`` on
 estimated wires, and the signal wires routed beside the clock nets spread
 the arrivals again: the ECO's layout of runs K and M read 2.722 to 3.435 ns
@@ -325,6 +343,7 @@ target                      result
 ``make route``              routed, filled design (``routed.odb``)
 ``make eco-repair``         the ECO's repair rounds (``eco_repair.odb``)
 ``make eco``                the rest of the timing ECO (``eco.odb``)
+``make mend-drc``           the last-violation stage (``mended.odb``)
 ``make skew``               the clock skew ECO (``final.odb``)
 ``make check-outline``      ``scripts/utilization.py`` on the floorplan's scan
                             netlist, 52% within one point

@@ -406,12 +406,13 @@ proc mend_early {tops high_end low_end margin prefix} {
 }
 
 # One round
-# SKEW_ROUND=0 only measures the ECO's layout.
+# SKEW_ROUND=0 only measures the layout that the ECO and the stage that mends
+# its last violations leave (mended.odb).
 if {[info exists ::env(SKEW_ROUND)]} {
   set round $::env(SKEW_ROUND)
   set window $::env(SKEW_WINDOW)
   if {$round == 0} {
-    open_layout $build/eco.odb ""
+    open_layout $build/mended.odb ""
     rename_nets_apart
     write_db $build/skew_0_layout.odb
     extract_apart $build/skew_0

@@ -1,0 +1,188 @@
+# Mend the detailed router's last violations on the ECO's layout
+#
+# The detailed router can end its passes with a few violations that no pass
+# clears. In run U the ECO's first antenna round ended its 64 passes with one
+# short to VSS on Metal5 over bank p03's SRAM, where only Metal5 (between
+# the SRAM grid's straps) and TopMetal1 are free, and the later rounds
+# kept it, since they route along the same global routes. This stage reads
+# the ECO's layout and checks it with the detailed router's checker. For
+# each violation it takes off the signal nets in it and every signal net
+# whose global route passes through a window around it, and routes them
+# again in detail. The window widens from attempt to attempt. Clock and
+# power nets are kept. The stage saves mended.odb, which the clock skew
+# stage reads; its log names each net taken off and the count of violations
+# after each attempt, and a layout that still has violations is saved as it
+# is, for the sign-off's DRC to judge.
+
+source [file dirname [info script]]/views.tcl
+source [file dirname [info script]]/lane_delays.tcl
+set build $::env(BUILD)
+set start [clock seconds]
+
+# Take the ECO's procedures from its script without running its top level
+proc source_procs {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set command ""
+  set count 0
+  foreach line [split $text "\n"] {
+    if {$command eq "" && [regexp {^\s*(#|$)} $line]} continue
+    append command $line "\n"
+    if {![info complete $command]} continue
+    if {[regexp {^\s*proc\s} $command]} {
+      uplevel #0 $command
+      incr count
+    }
+    set command ""
+  }
+  return $count
+}
+source_procs [file dirname [info script]]/eco.tcl
+
+read_db $build/eco.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(ROUTE_TOP_LAYER)
+keep_lane_delays
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read a violation report of the detailed router
+# Each violation is three lines: its type, its sources and its box. A line
+# that does not fit stops the stage.
+proc read_violations {path} {
+  set file [open $path]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set violations {}
+  set index 0
+  while {$index < [llength $lines]} {
+    set type_line [lindex $lines $index]
+    set srcs_line [lindex $lines [expr {$index + 1}]]
+    set box_line [lindex $lines [expr {$index + 2}]]
+    if {![regexp {^violation type: (.+)$} $type_line -> type]
+        || ![regexp {^\s*srcs:\s*(.*)$} $srcs_line -> srcs]
+        || ![regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+               $box_line -> x1 y1 x2 y2 layer]} {
+      error "mend_drc: $path line [expr {$index + 1}] does not read as a violation: $type_line"
+    }
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $srcs] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets [string map {\\ {}} $name]
+      }
+    }
+    lappend violations [dict create type $type nets $nets box [list $x1 $y1 $x2 $y2] layer $layer]
+    incr index 3
+  }
+  return $violations
+}
+
+# Check the whole layout
+proc check_layout {label} {
+  global build
+  set path $build/mend_drc_$label.rpt
+  file delete $path
+  drt::check_drc -output_file $path
+  if {![file exists $path]} {
+    error "mend_drc: the checker wrote no report for $label"
+  }
+  set violations [read_violations $path]
+  puts "mend_drc: $label: [llength $violations] violations"
+  foreach violation $violations {
+    puts [format "mend_drc:   %s on %s at %s, nets %s" [dict get $violation type] \
+      [dict get $violation layer] [dict get $violation box] [dict get $violation nets]]
+  }
+  return $violations
+}
+
+# A signal net that this stage may take off
+# The lane nets that the flow keeps as drawn are marked dont_touch.
+proc free_net {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} { return 0 }
+  return [expr {[$net getSigType] ni {POWER GROUND CLOCK}}]
+}
+
+# The signal nets of the violations and those whose global routes pass
+# through a window of the given margin around them
+proc nets_to_reroute {violations margin} {
+  global block dbu
+  set names {}
+  set windows {}
+  foreach violation $violations {
+    foreach name [dict get $violation nets] {
+      if {[free_net [$block findNet $name]]} { dict set names $name 1 }
+    }
+    lassign [dict get $violation box] x1 y1 x2 y2
+    lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  if {$margin > 0} {
+    foreach net [$block getNets] {
+      if {![free_net $net]} continue
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set hit 0
+        foreach window $windows {
+          lassign $window x1 y1 x2 y2
+          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          dict set names [$net getName] 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Take nets off and route them again in detail
+# The nets keep their global routes. Marking them for the incremental global
+# router, by connecting a pin again or by moving a cell and back, wrote no new
+# guides for them in a probe on run U's eco_repair.odb, so the detailed router
+# routes them along their old guides, from a layout on which their
+# neighbours in the window are taken off too.
+proc reroute_nets {names label} {
+  global block build
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "mend_drc: $label: [llength $names] nets taken off: [join $names { }]"
+  set started [clock seconds]
+  detailed_route -output_drc $build/mend_drc_route.rpt -verbose 1
+  puts "mend_drc: $label: detailed routing took [expr {[clock seconds] - $started}] s"
+}
+
+# Attempts with a widening window
+set violations [check_layout before]
+set attempt 0
+foreach margin {0 10 30} {
+  if {[llength $violations] == 0} break
+  incr attempt
+  reroute_nets [nets_to_reroute $violations $margin] "attempt $attempt (window $margin um)"
+  set violations [check_layout "attempt_$attempt"]
+}
+
+# Repair the antennas of the rerouted nets
+if {$attempt > 0} {
+  repair_antenna_rounds mend_drc
+  set violations [check_layout after]
+}
+if {[llength $violations] > 0} {
+  puts "mend_drc: [llength $violations] violations remain, saved for the sign-off's DRC to judge"
+}
+
+write_db $build/mended.odb
+puts "mend_drc: took [expr {[clock seconds] - $start}] s"

@@ -101,6 +101,7 @@ of this repository.
 | `make cts` | clock trees with balancing, and setup and hold repair |
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
 | `make eco` | the ECO on extracted parasitics and the reroute, in two stages: repair rounds (`eco_repair.odb`, also `make eco-repair`), then long-wire buffering, antenna repair and mending from that database (`eco.odb`) |
+| `make mend-drc` | the detailed router's last violations: each one's signal nets and their neighbours taken off and routed again, the antennas repaired (`mended.odb`) |
 | `make skew` | the clock skew ECO: rounds that move whole subtrees of `core_clk` on the extracted routes, each kept only when it lowers the spread (`final.odb`) |
 | `make finish views` | GDS with seal ring and fill, and the hand-off views: LEF, Liberty, SPEF at slow, typical and fast, netlist, chain order, SDC of both modes, lane report |
 | `make check-views` | every view read back by OpenROAD, OpenSTA and KLayout |
