@@ -72,10 +72,11 @@ proc read_violations {path} {
                $box_line -> x1 y1 x2 y2 layer]} {
       error "mend_drc: $path line [expr {$index + 1}] does not read as a violation: $type_line"
     }
+    # The report writes a name as the database holds it, brackets escaped
     set nets {}
     foreach source [regexp -all -inline {\S+} $srcs] {
       if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend nets [string map {\\ {}} $name]
+        lappend nets $name
       }
     }
     lappend violations [dict create type $type nets $nets box [list $x1 $y1 $x2 $y2] layer $layer]
@@ -117,7 +118,11 @@ proc nets_to_reroute {violations margin} {
   set windows {}
   foreach violation $violations {
     foreach name [dict get $violation nets] {
-      if {[free_net [$block findNet $name]]} { dict set names $name 1 }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "mend_drc: the report names net $name, which the layout does not hold"
+      }
+      if {[free_net $net]} { dict set names $name 1 }
     }
     lassign [dict get $violation box] x1 y1 x2 y2
     lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
@@ -171,7 +176,12 @@ set attempt 0
 foreach margin {0 10 30} {
   if {[llength $violations] == 0} break
   incr attempt
-  reroute_nets [nets_to_reroute $violations $margin] "attempt $attempt (window $margin um)"
+  set names [nets_to_reroute $violations $margin]
+  if {[llength $names] == 0} {
+    puts "mend_drc: attempt $attempt (window $margin um): no signal net to take off"
+    continue
+  }
+  reroute_nets $names "attempt $attempt (window $margin um)"
   set violations [check_layout "attempt_$attempt"]
 }
 
