@@ -7,8 +7,9 @@
 # kept it, since they route along the same global routes. This stage reads
 # the ECO's layout and checks it with the detailed router's checker. For
 # each violation it takes off the signal nets in it and every signal net
-# whose global route passes through a window around it, and routes them
-# again in detail. The window widens from attempt to attempt. Clock and
+# whose global route passes through a window around it, widens the global
+# routes of the violation's own nets, and routes them all again in detail.
+# The window and the widening grow from attempt to attempt. Clock and
 # power nets are kept. The stage saves mended.odb, which the clock skew
 # stage reads; its log names each net taken off and the count of violations
 # after each attempt, and a layout that still has violations is saved as it
@@ -151,12 +152,44 @@ proc nets_to_reroute {violations margin} {
   return [dict keys $names]
 }
 
+# Widen the global routes of nets by a number of routing cells on each side
+# In U the short's net crossed the SRAM on TopMetal1 in one column of
+# routing cells (x 1,332 to 1,339.2 um) beside the SRAM grid's straps and
+# vias, where the detailed router found no legal track and jogged across a
+# strap on Metal5, pass after pass. A wider route gives it the columns on
+# either side.
+proc widen_guides {names cells} {
+  global block
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set margin [expr {$cells * $step}]
+  set die [$block getDieArea]
+  foreach name $names {
+    set net [$block findNet $name]
+    set guides [$net getGuides]
+    foreach guide $guides {
+      set box [$guide getBox]
+      set wide [odb::Rect]
+      $wide init [expr {max([$die xMin], [$box xMin] - $margin)}] [expr {max([$die yMin], [$box yMin] - $margin)}] \
+        [expr {min([$die xMax], [$box xMax] + $margin)}] [expr {min([$die yMax], [$box yMax] + $margin)}]
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $wide 0]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      $copy setIsJumper [$guide isJumper]
+    }
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  puts "mend_drc: global routes of [llength $names] nets widened by $cells routing cells ([expr {$margin / double([$block getDbUnitsPerMicron])}] um) on each side"
+}
+
 # Take nets off and route them again in detail
-# The nets keep their global routes. Marking them for the incremental global
-# router, by connecting a pin again or by moving a cell and back, wrote no new
-# guides for them in a probe on run U's eco_repair.odb, so the detailed router
-# routes them along their old guides, from a layout on which their
-# neighbours in the window are taken off too.
+# Marking nets for the incremental global router, by connecting a pin again
+# or by moving a cell and back, wrote no new guides for them in a probe on
+# run U's eco_repair.odb, so the nets keep their global routes, widened for
+# the nets of the violations, and the detailed router routes them on a
+# layout from which their neighbours in the window are taken off too.
 proc reroute_nets {names label} {
   global block build
   foreach name $names {
@@ -181,6 +214,7 @@ foreach margin {0 10 30} {
     puts "mend_drc: attempt $attempt (window $margin um): no signal net to take off"
     continue
   }
+  widen_guides [nets_to_reroute $violations 0] $attempt
   reroute_nets $names "attempt $attempt (window $margin um)"
   set violations [check_layout "attempt_$attempt"]
 }
