@@ -6,11 +6,9 @@
 # the SRAM grid's straps) and TopMetal1 are free, and the later rounds
 # kept it, since they route along the same global routes. This stage reads
 # the ECO's layout and checks it with the detailed router's checker. For
-# each violation it takes off the signal nets in it and every signal net
-# whose global route passes through a window around it, widens the global
-# routes of the violation's own nets, and routes them all again in detail.
-# The window and the widening grow from attempt to attempt. Clock and
-# power nets are kept. The stage saves mended.odb, which the clock skew
+# each violation it takes off the signal nets in it, widens their global
+# routes and routes them again in detail. The widening grows from attempt to
+# attempt. Clock and power nets are kept. The stage saves mended.odb, which the clock skew
 # stage reads; its log names each net taken off and the count of violations
 # after each attempt, and a layout that still has violations is saved as it
 # is, for the sign-off's DRC to judge.
@@ -111,12 +109,10 @@ proc free_net {net} {
   return [expr {[$net getSigType] ni {POWER GROUND CLOCK}}]
 }
 
-# The signal nets of the violations and those whose global routes pass
-# through a window of the given margin around them
-proc nets_to_reroute {violations margin} {
-  global block dbu
+# The signal nets of the violations
+proc nets_to_reroute {violations} {
+  global block
   set names {}
-  set windows {}
   foreach violation $violations {
     foreach name [dict get $violation nets] {
       set net [$block findNet $name]
@@ -124,29 +120,6 @@ proc nets_to_reroute {violations margin} {
         error "mend_drc: the report names net $name, which the layout does not hold"
       }
       if {[free_net $net]} { dict set names $name 1 }
-    }
-    lassign [dict get $violation box] x1 y1 x2 y2
-    lappend windows [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
-      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
-  }
-  if {$margin > 0} {
-    foreach net [$block getNets] {
-      if {![free_net $net]} continue
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set hit 0
-        foreach window $windows {
-          lassign $window x1 y1 x2 y2
-          if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-            set hit 1
-            break
-          }
-        }
-        if {$hit} {
-          dict set names [$net getName] 1
-          break
-        }
-      }
     }
   }
   return [dict keys $names]
@@ -187,9 +160,7 @@ proc widen_guides {names cells} {
 # Take nets off and route them again in detail
 # Marking nets for the incremental global router, by connecting a pin again
 # or by moving a cell and back, wrote no new guides for them in a probe on
-# run U's eco_repair.odb, so the nets keep their global routes, widened for
-# the nets of the violations, and the detailed router routes them on a
-# layout from which their neighbours in the window are taken off too.
+# run U's eco_repair.odb, so the nets keep their global routes, widened.
 proc reroute_nets {names label} {
   global block build
   foreach name $names {
@@ -203,19 +174,24 @@ proc reroute_nets {names label} {
   puts "mend_drc: $label: detailed routing took [expr {[clock seconds] - $started}] s"
 }
 
-# Attempts with a widening window
+# Attempts with a widening route
+# Only the violation's own nets are taken off. On U's eco.odb, taking off
+# their neighbours within 10 um as well (four nets, with the route widened
+# by two cells) gave 166 violations after five passes where there had been
+# one. One cell of widening left two shorts of the same net. The attempts
+# widen the routes by 4, then 10 and then 20 cells more.
 set violations [check_layout before]
 set attempt 0
-foreach margin {0 10 30} {
+foreach cells {4 10 20} {
   if {[llength $violations] == 0} break
   incr attempt
-  set names [nets_to_reroute $violations $margin]
+  set names [nets_to_reroute $violations]
   if {[llength $names] == 0} {
-    puts "mend_drc: attempt $attempt (window $margin um): no signal net to take off"
+    puts "mend_drc: attempt $attempt: no signal net to take off"
     continue
   }
-  widen_guides [nets_to_reroute $violations 0] $attempt
-  reroute_nets $names "attempt $attempt (window $margin um)"
+  widen_guides $names $cells
+  reroute_nets $names "attempt $attempt (route widened by $cells cells)"
   set violations [check_layout "attempt_$attempt"]
 }
 

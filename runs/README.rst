@@ -224,6 +224,8 @@ U       route stage at ``3816cde`` (antenna repair  routed         -1.282    -12
         allows congestion): core_clk 0.963 ns
 U       ECO, repair part                            routed         -0.047    —          -0.003     —         0      —
 U       ECO, long-wire round (then stopped)         routed         +0.058    —          -0.210     —         —      —
+U       ECO again from ``eco_repair.odb``: one      routed         +0.122    —          -0.002     —         1      —
+        short left (bank p03's SRAM)
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.

@@ -101,6 +101,83 @@ violations after the first pass, 284 after the third, 188 after the sixth, 159
 after the ninth and 102 after the eleventh (release 1.1's first antenna round,
 after the same long-wire round, routed to 0). The rest of the ECO (further
 antenna rounds, mending), the skew stage, the finish, the views and the
-sign-off had not run. The run ends at the stop of the session that started
-it, and the stages up to ``eco_repair.odb`` stay in its build folder, so that
-``make signoff`` in the same clone starts again at the ECO's second part.
+sign-off had not run. That session's stop ended the run; the stages up to
+``eco_repair.odb`` stayed in its build folder.
+
+The ECO's second part again
+---------------------------
+
+``make signoff`` in the same clone, at commit ``0370ca2`` (documents only
+after ``3816cde``, so every stage kept its result), started again at the
+ECO's second part. It gave the same figures as before to the picosecond
+(long-wire round: 1,997 s of detailed routing, +0.058 ns setup and
+-0.210 ns hold at slow) and the same violation counts in the first
+antenna round (6,812, 1,486, 1,196 in its first passes). The rest of the
+stage, 14,158 s in all:
+
+==========================================  =========  ======  =============
+round                                       changes    time    violations
+                                                                left by the
+                                                                router
+==========================================  =========  ======  =============
+first antenna round 1                       226 nets,  6,305   1
+                                            405 diodes
+first antenna round 2                       5 nets,    934     2
+                                            6 diodes
+mending round 1                             26 cells   1,615   3
+mending round 1, antenna round 1            1 net,     1,106   4
+                                            3 diodes
+mending round 2                             1 cell     743     5
+mending round 3                             0 cells    —       —
+==========================================  =========  ======  =============
+
+The times are those of the detailed routing, in seconds. Each routing ended
+its passes with the violations of the rounds before it and no fewer; all
+five that the last report lists are shorts on Metal5 of one net,
+``u_core.u_back.u_bank_p03.select_data[29]_sg13g2_buf_1_X_A_sg13g2_a22oi_1_Y_A1``,
+to a VSS strap of the SRAM grid over bank p03's SRAM (x 1,323 to 1,354 um,
+y 1,668 to 1,680 um). The detailed router's checker, run on the saved
+``eco.odb``, finds one of them left (x 1,339.72 um, y 1,677.76 um). The net
+runs from an inverter at (1,336, 1,761) um, north of the SRAM beside the
+bank's ``normalizer_pending_data[29]`` register, to the select gate of
+``launch_data[29]`` at (1,336, 1,504) um, south of it: the bank's pending
+data registers lie north of its SRAM and its launch registers south, so the
+write data bus crosses the SRAM, where TopMetal1 is the only vertical layer,
+in one strip about 100 um wide. Its global route crosses on TopMetal1 in
+one column of routing cells (x 1,332 to 1,339.2 um), and the detailed router
+jogs upright on Metal5 across the straps instead.
+
+A probe run (UX1, the ECO's second part from ``eco_repair.odb`` on 7
+threads in a scratch checkout, writing the database before the first
+antenna round and the router's violations after every pass) gave the same
+counts as the 8-thread run and put the first antenna round's violations in
+the channel between the central banks and above bank p03's SRAM: after the
+second pass, 1,196 violations, 200 of them in x 1,200 to 1,500 um, y 1,500
+to 1,800 um; after the third, 284, 167 of them there (shorts on Metal4 95,
+spacing on TopMetal1 64, shorts on TopMetal1 25 and on Metal5 23). It was
+stopped there.
+
+After the ECO, at slow: setup +0.122 ns, hold +0.034 ns; at fast: setup
++1.873 ns, hold -0.002 ns at bank p03's ``launch_data[31]_reg/D``, which the
+mending left short because its setup slack, 0.650 ns, is under the 1 ns
+that a delay cell (about 0.6 ns at slow) needs. The slew and capacitance
+counts are the five board-facing pad pins.
+
+The last-violation stage
+------------------------
+
+A new stage between the ECO and the clock skew stage (``flow/mend_drc.tcl``,
+commit ``cc27527`` and after) checks ``eco.odb``, takes off the nets of each
+violation and then their neighbours, and routes them again. Its runs on U's
+``eco.odb``:
+
+* at ``cc27527`` the net names were read without their escapes, so no net
+  was found and nothing was taken off (fixed in ``f66ab37``, where a name
+  that the layout does not hold now stops the stage);
+* at ``f66ab37`` the net was taken off and routed again along its old
+  global route: 38 violations in the first pass, 3 from the fifth pass on
+  (stopped after eleven passes);
+* at ``5dbe231`` its global route was widened by one routing cell (7.2 um)
+  on each side first: 1,033 s of routing, and the checker then found two
+  shorts of the same net, to a VDD and a VSS strap at x 1,323.76 um, y 1,633
+  and 1,638 um. ATTEMPT2
