@@ -115,36 +115,35 @@ ECO's second part. It gave the same figures as before to the picosecond
 antenna round (6,812, 1,486, 1,196 in its first passes). The rest of the
 stage, 14,158 s in all:
 
-==========================================  =========  ======  =============
-round                                       changes    time    violations
-                                                                left by the
-                                                                router
-==========================================  =========  ======  =============
-first antenna round 1                       226 nets,  6,305   1
-                                            405 diodes
-first antenna round 2                       5 nets,    934     2
-                                            6 diodes
-mending round 1                             26 cells   1,615   3
-mending round 1, antenna round 1            1 net,     1,106   4
-                                            3 diodes
-mending round 2                             1 cell     743     5
-mending round 3                             0 cells    —       —
-==========================================  =========  ======  =============
+=====================================  ==========  ======  ==========
+round                                  changes     time    violations
+=====================================  ==========  ======  ==========
+first antenna round 1                  226 nets,   6,305   1
+                                       405 diodes
+first antenna round 2                  5 nets, 6   934     2
+                                       diodes
+mending round 1                        26 cells    1,615   3
+mending round 1, antenna round 1       1 net, 3    1,106   4
+                                       diodes
+mending round 2                        1 cell      743     5
+mending round 3                        0 cells     —       —
+=====================================  ==========  ======  ==========
 
-The times are those of the detailed routing, in seconds. Each routing ended
-its passes with the violations of the rounds before it and no fewer; all
-five that the last report lists are shorts on Metal5 of one net,
+The times are those of the detailed routing, in seconds, and the violations
+are those that the router left at its end. Each routing ended its passes
+with the violations of the rounds before it and no fewer; all five that the
+last report lists are shorts on Metal5 of one net,
 ``u_core.u_back.u_bank_p03.select_data[29]_sg13g2_buf_1_X_A_sg13g2_a22oi_1_Y_A1``,
-to a VSS strap of the SRAM grid over bank p03's SRAM (x 1,323 to 1,354 um,
-y 1,668 to 1,680 um). The detailed router's checker, run on the saved
+to a VSS strap of the SRAM grid over bank p03's SRAM (x 1,323 to 1,354 um, y
+1,668 to 1,680 um). The detailed router's checker, run on the saved
 ``eco.odb``, finds one of them left (x 1,339.72 um, y 1,677.76 um). The net
 runs from an inverter at (1,336, 1,761) um, north of the SRAM beside the
 bank's ``normalizer_pending_data[29]`` register, to the select gate of
 ``launch_data[29]`` at (1,336, 1,504) um, south of it: the bank's pending
 data registers lie north of its SRAM and its launch registers south, so the
 write data bus crosses the SRAM, where TopMetal1 is the only vertical layer,
-in one strip about 100 um wide. Its global route crosses on TopMetal1 in
-one column of routing cells (x 1,332 to 1,339.2 um), and the detailed router
+in one strip about 100 um wide. Its global route crosses on TopMetal1 in one
+column of routing cells (x 1,332 to 1,339.2 um), and the detailed router
 jogs upright on Metal5 across the straps instead.
 
 A probe run (UX1, the ECO's second part from ``eco_repair.odb`` on 7
@@ -180,4 +179,22 @@ violation and then their neighbours, and routes them again. Its runs on U's
 * at ``5dbe231`` its global route was widened by one routing cell (7.2 um)
   on each side first: 1,033 s of routing, and the checker then found two
   shorts of the same net, to a VDD and a VSS strap at x 1,323.76 um, y 1,633
-  and 1,638 um. ATTEMPT2
+  and 1,638 um. Its second attempt (two cells, and the four signal nets
+  whose global routes pass within 10 um taken off as well) went to 115,
+  198, 208 and 166 violations in its first passes and 164 after twelve, and
+  was stopped.
+
+The incremental global router gave these nets no new routes: in a probe on
+``eco_repair.odb``, five nets whose guides were cleared and which were
+marked by connecting a pin again, or by moving a cell of theirs and back,
+between ``global_route -start_incremental`` and ``-end_incremental``, came
+out with no guides. So the stage widens the old ones. From that evidence
+the stage now (``5e69613``) takes off only the violation's own nets and
+widens their routes by 4, then 10 and 20 cells more; that schedule has not
+run. A probe of the stage with ten cells in its first attempt (7 threads,
+in a scratch checkout, on U's ``eco.odb``) was at PROBE2 when this record
+was written.
+
+Neither the clock skew stage, the finish, the views nor the sign-off has
+run on U. Its build folder holds every stage through ``eco.odb``, so
+``make signoff`` in the same clone starts at the last-violation stage.

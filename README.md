@@ -101,7 +101,7 @@ of this repository.
 | `make cts` | clock trees with balancing, and setup and hold repair |
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
 | `make eco` | the ECO on extracted parasitics and the reroute, in two stages: repair rounds (`eco_repair.odb`, also `make eco-repair`), then long-wire buffering, antenna repair and mending from that database (`eco.odb`) |
-| `make mend-drc` | the detailed router's last violations: each one's signal nets and their neighbours taken off and routed again, the antennas repaired (`mended.odb`) |
+| `make mend-drc` | the detailed router's last violations: each one's signal nets taken off, their global routes widened and routed again, the antennas repaired (`mended.odb`) |
 | `make skew` | the clock skew ECO: rounds that move whole subtrees of `core_clk` on the extracted routes, each kept only when it lowers the spread (`final.odb`) |
 | `make finish views` | GDS with seal ring and fill, and the hand-off views: LEF, Liberty, SPEF at slow, typical and fast, netlist, chain order, SDC of both modes, lane report |
 | `make check-views` | every view read back by OpenROAD, OpenSTA and KLayout |
@@ -187,21 +187,43 @@ both RTL changes with their reasons.
   uses a `BASELINE_SHIFT` write.
 
 The layout is a new run of release 1.1's flow on the repaired RTL (run U,
-`make signoff` of the release commit from a clean clone on 8 threads with
-`build/` linked to an empty cache folder). It had reached the ECO's
-antenna rounds when this record was written (routed and repaired to
-+0.058 ns setup at slow after the long-wire round, `core_clk` spread
-0.963 ns routed, before the skew stage), so release 1.1.1 has no sign-off
-verdict yet; [runs/repair.rst](runs/repair.rst) gives its figures.
+`make signoff` from a clean clone on 8 threads with `build/` linked to an
+empty cache folder; stages through the tree at `50ca654`, the route stage
+and the ECO at `3816cde`, whose flow is release 1.1's with the antenna
+repair allowed congestion). Its ECO ended with setup +0.122 ns at slow and
+hold -0.002 ns at fast (one endpoint, bank p03's `launch_data[31]`), and
+with one short to VSS on Metal5 over bank p03's SRAM that the detailed
+router did not clear in any of its rounds. The stage added for such
+violations (`flow/mend_drc.tcl`, `make mend-drc`, between the ECO and the
+clock skew stage) has not yet cleared it on U's layout, so the skew stage,
+the finish, the views and the sign-off have not run, and release 1.1.1 has
+no sign-off verdict yet. [runs/repair.rst](runs/repair.rst) gives the
+figures of every stage that ran. The flow that builds release 1.1.1 is
+release 1.1's with the antenna repair allowing congestion and the
+last-violation stage; until U's sign-off passes, no commit of it is a
+release.
 
 ## Open items
 
 * Release 1.1.1 is not signed off until run U's `make signoff` and its
-  `--release` run pass. U stopped in the ECO's first antenna round, whose
-  detailed routing was at 102 violations after 11 passes and falling; its
-  routed `core_clk` spread (0.963 ns, against 0.695 ns in T before its skew
-  stage) is left to the skew stage, and its global routes carried 61
-  overflow where T's had none (`runs/repair.rst`).
+  `--release` run pass. U's `eco.odb` holds one short (a net of bank p03's
+  write data bus crossing its SRAM, jogging upright on Metal5 across a VSS
+  strap) and hold -0.002 ns at fast at `launch_data[31]_reg/D`, which the
+  ECO's mending leaves because its setup slack (0.650 ns) is under the 1 ns
+  that its delay cell needs. The last-violation stage's schedule as
+  committed (routes widened by 4, 10 and 20 routing cells) has not run;
+  its earlier forms left two shorts, or made 166 violations, on U's layout
+  (`runs/repair.rst`). The bus crosses the SRAM because bank p03's
+  pending-data registers were placed north of its SRAM and its launch
+  registers south; the placement was not changed. U's routed `core_clk`
+  spread (0.963 ns, against 0.695 ns in T before its skew stage) is left to
+  the skew stage, and its global routes carried 61 overflow where T's had
+  none.
+* The comment at the end of `flow/eco.tcl` still says that the clock skew
+  stage takes `eco.odb` to `final.odb`; the skew stage now reads the
+  last-violation stage's `mended.odb`. The comment was left, since any
+  change to `flow/eco.tcl` reruns both ECO stages of a build (about five
+  hours on U).
 * The power recovery (group clock gates in the RTL, leaf gate copies in the
   tree stage, a power goal of 50.4 mW) is deferred. Its last state is commit
   `4de499a`, where neither its clean run R14 nor its tree run G15 reached a
