@@ -270,17 +270,17 @@ p03's SRAM, where only Metal5 between the SRAM grid's straps and TopMetal1
 are free to signal wires, and every later round of the ECO kept it, since
 they route along the same global routes. The stage checks the whole layout
 with the detailed router's checker. For each violation it takes off the
-signal nets in it, widens their global routes by 4 routing cells on each
-side, then by 10 and 20 more in later attempts, and routes them again in
-detail (the incremental global router wrote no new routes for nets marked by
-a pin connected again, in a probe on run U's ``eco_repair.odb``, so the old
-routes are widened instead); it then repairs the antennas of the rerouted
-nets with the ECO's antenna rounds and checks again. Clock and power nets
-are never taken off, and neither are the neighbours of a violation: on U's
-``eco.odb``, taking off four neighbours within 10 um gave 166 violations
-where there had been one. The stage writes ``mended.odb``; a layout that
-still has violations is saved as it is, with their count in the log, for the
-sign-off's DRC to judge.
+signal nets in it, widens their global routes by 10 routing cells (72 um) on
+each side, then by 20 and 40 more in later attempts, and routes them again
+in detail (the incremental global router wrote no new routes for nets marked
+by a pin connected again, in a probe on run U's ``eco_repair.odb``, so the
+old routes are widened instead); it then repairs the antennas of the
+rerouted nets with the ECO's antenna rounds and checks again. Clock and
+power nets are never taken off, and neither are the neighbours of a
+violation: on U's ``eco.odb``, taking off four neighbours within 10 um gave
+166 violations where there had been one. The stage writes ``mended.odb``; a
+layout that still has violations is saved as it is, with their count in the
+log, for the sign-off's DRC to judge.
 
 The clock skew stage takes ``mended.odb`` to ``final.odb``, which every later
 step (views, GDS, sign-off) reads. The tree stage balances ``core_clk`` on

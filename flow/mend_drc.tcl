@@ -178,11 +178,13 @@ proc reroute_nets {names label} {
 # Only the violation's own nets are taken off. On U's eco.odb, taking off
 # their neighbours within 10 um as well (four nets, with the route widened
 # by two cells) gave 166 violations after five passes where there had been
-# one. One cell of widening left two shorts of the same net. The attempts
-# widen the routes by 4, then 10 and then 20 cells more.
+# one. Widened by one cell, the route left two shorts of the same net; by
+# four cells, three violations from the sixth pass on; by ten cells (a
+# probe in a scratch checkout), none after the fourth pass. The attempts
+# widen the routes by 10, then 20 and then 40 cells more.
 set violations [check_layout before]
 set attempt 0
-foreach cells {4 10 20} {
+foreach cells {10 20 40} {
   if {[llength $violations] == 0} break
   incr attempt
   set names [nets_to_reroute $violations]
