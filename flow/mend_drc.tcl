@@ -12,6 +12,9 @@
 # stage reads; its log names each net taken off and the count of violations
 # after each attempt, and a layout that still has violations is saved as it
 # is, for the sign-off's DRC to judge.
+#
+# The stage then mends the last hold misses that the ECO's mending leaves
+# (see "Mend the last hold misses" below) and checks the layout again.
 
 source [file dirname [info script]]/views.tcl
 source [file dirname [info script]]/lane_delays.tcl
@@ -36,6 +39,13 @@ proc source_procs {path} {
     set command ""
   }
   return $count
+}
+# Extract a saved copy in a session of its own, as the ECO does
+set eco_script [file normalize [info script]]
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(ECO_EXTRACT).odb
+  extract_corners $::env(ECO_EXTRACT)
+  exit
 }
 source_procs [file dirname [info script]]/eco.tcl
 
@@ -182,25 +192,89 @@ proc reroute_nets {names label} {
 # four cells, three violations from the sixth pass on; by ten cells (a
 # probe in a scratch checkout), none after the fourth pass. The attempts
 # widen the routes by 10, then 20 and then 40 cells more.
-set violations [check_layout before]
-set attempt 0
-foreach cells {10 20 40} {
-  if {[llength $violations] == 0} break
-  incr attempt
-  set names [nets_to_reroute $violations]
-  if {[llength $names] == 0} {
-    puts "mend_drc: attempt $attempt: no signal net to take off"
-    continue
+proc mend_violations {violations label} {
+  set attempt 0
+  foreach cells {10 20 40} {
+    if {[llength $violations] == 0} break
+    incr attempt
+    set names [nets_to_reroute $violations]
+    if {[llength $names] == 0} {
+      puts "mend_drc: $label attempt $attempt: no signal net to take off"
+      continue
+    }
+    widen_guides $names $cells
+    reroute_nets $names "$label attempt $attempt (route widened by $cells cells)"
+    set violations [check_layout "${label}_attempt_$attempt"]
   }
-  widen_guides $names $cells
-  reroute_nets $names "attempt $attempt (route widened by $cells cells)"
-  set violations [check_layout "attempt_$attempt"]
+  # Repair the antennas of the rerouted nets
+  if {$attempt > 0} {
+    repair_antenna_rounds "mend_drc $label"
+    set violations [check_layout "${label}_after"]
+  }
+  return $violations
 }
+set violations [mend_violations [check_layout before] first]
 
-# Repair the antennas of the rerouted nets
-if {$attempt > 0} {
-  repair_antenna_rounds mend_drc
-  set violations [check_layout after]
+# Mend the last hold misses
+# The ECO's mending (mend_hold in flow/eco.tcl) puts a delay cell,
+# sg13g2_dlygate4sd3_1, only ahead of an input whose setup slack is 1 ns or
+# more, since the cell takes about 0.6 ns at slow. U's ECO left hold at fast
+# short at bank p03's launch_data[29] and [31] D pins (-0.004 and -0.002 ns
+# on the skew stage's extraction of mended.odb), whose setup slack at slow
+# is 0.62 and 0.65 ns. Such an input with hold slack under 0.01 ns and
+# setup slack of 0.3 to 1 ns gets an sg13g2_buf_1 ahead of it, about
+# 0.15 ns at slow and 0.05 ns at fast on a short net; one with 1 ns or more
+# gets the ECO's delay cell. The layout is extracted first, in a session of
+# its own, and checked again after the routing.
+proc mend_hold_last {min_hold_slack min_setup_slack delay_setup_slack} {
+  # Read every path end before the next timing query, which frees them
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -slack_max $min_hold_slack -group_path_count 100] {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $corner]
+    }
+  }
+  set pins {}
+  foreach end $ends {
+    lassign $end name slack corner
+    if {[dict exists $pins $name]} continue
+    set setup_slack [get_property [get_pins $name] slack_max]
+    puts [format "mend_drc: hold %.3f ns at %s at %s, setup slack %s ns" $slack $corner $name $setup_slack]
+    dict set pins $name $setup_slack
+  }
+  set index 0
+  dict for {name setup_slack} $pins {
+    if {![string is double -strict $setup_slack] || $setup_slack < $min_setup_slack} {
+      puts "mend_drc: $name left short of hold, setup slack $setup_slack"
+      continue
+    }
+    set cell [expr {$setup_slack >= $delay_setup_slack ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_1"}]
+    set cell_name "mend_hold_last_$index"
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    puts "mend_drc: $cell $cell_name* ahead of $name"
+    incr index
+  }
+  return $index
+}
+rename_nets_apart
+extract_apart $build/mend_drc_hold
+report_corner_slack mend_drc "before the hold mending"
+set before [cell_states]
+set guides [net_guides]
+global_route -start_incremental
+set held [mend_hold_last 0.01 0.3 1.0]
+puts "mend_drc: $held cells put ahead of inputs short of hold"
+if {$held > 0} {
+  remove_fillers
+  legalize_changes $before [lock_placed]
+  global_route -end_incremental -allow_congestion
+  unroute_changed $before $guides
+  route_changes $build "mend_drc hold"
+  repair_antenna_rounds "mend_drc hold"
+  set violations [mend_violations [check_layout after_hold] hold]
+} else {
+  global_route -end_incremental -allow_congestion
 }
 if {[llength $violations] > 0} {
   puts "mend_drc: [llength $violations] violations remain, saved for the sign-off's DRC to judge"
