@@ -282,6 +282,17 @@ violation: on U's ``eco.odb``, taking off four neighbours within 10 um gave
 layout that still has violations is saved as it is, with their count in the
 log, for the sign-off's DRC to judge.
 
+The same stage then mends the last hold misses. The ECO's mending puts its
+delay cell (about 0.6 ns at slow) only ahead of an input with 1 ns of setup
+slack or more, and U's ECO left two D pins of bank p03's launch registers
+0.004 and 0.002 ns short of hold at fast with 0.62 and 0.65 ns of setup
+slack at slow. The stage extracts the layout in a session of its own, and
+puts an ``sg13g2_buf_1`` (about 0.15 ns at slow, 0.05 ns at fast on a short
+net) ahead of each input with less than 0.01 ns of hold slack and 0.3 to
+1 ns of setup slack, and the ECO's delay cell ahead of one with 1 ns or
+more. The new cells are legalized and routed as in the ECO's mending, their
+antennas repaired, and the layout checked and mended again as above.
+
 The clock skew stage takes ``mended.odb`` to ``final.odb``, which every later
 step (views, GDS, sign-off) reads. The tree stage balances ``core_clk`` on
 estimated wires, and the signal wires routed beside the clock nets spread
@@ -398,7 +409,7 @@ variable                  value             meaning
 ``CTS_BUFFER_DISTANCE``   100               um between buffers of the lane trees
 ``HOLD_MARGIN``           0.03              ns kept above zero hold slack
 ``SKEW_WINDOW``           0.5               ns, core_clk spread at slow that the clock skew stage aims for
-``SKEW_ROUNDS``           4                 largest number of clock skew rounds
+``SKEW_ROUNDS``           4                 largest number of clock skew rounds (release 1.1.1 is built with 0; see the README)
 ========================  ================  =================================================================
 
 Die and core

@@ -226,6 +226,12 @@ U       ECO, repair part                            routed         -0.047    —
 U       ECO, long-wire round (then stopped)         routed         +0.058    —          -0.210     —         —      —
 U       ECO again from ``eco_repair.odb``: one      routed         +0.122    —          -0.002     —         1      —
         short left (bank p03's SRAM)
+U       skew round 1 at ``0b5bef6``, moves routed   routed         +0.181    —          -0.033     —         —      —
+        its hold reroute stalled and was stopped
+U       ``make signoff THREADS=8 SKEW_ROUNDS=0``    sign-off       +0.122    —          +0.014     —         0      57.48%
+        at ``427e4eb`` (release 1.1.1): SIGNOFF
+        PASS, --release PASS; own clock_report and
+        antenna_strict fail
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.

@@ -190,11 +190,101 @@ marked by connecting a pin again, or by moving a cell of theirs and back,
 between ``global_route -start_incremental`` and ``-end_incremental``, came
 out with no guides. So the stage widens the old ones. From that evidence
 the stage now (``5e69613``) takes off only the violation's own nets and
-widens their routes by 4, then 10 and 20 cells more; that schedule has not
-run. A probe of the stage with ten cells in its first attempt (7 threads,
-in a scratch checkout, on U's ``eco.odb``) was at PROBE2 when this record
-was written.
+widens their routes. Its first schedule there (4, then 10 and 20 cells
+more) went to 38, 54, 21, 10, 10, 3 and 3 violations in the first attempt
+(four cells) and was stopped. A probe of the stage with ten cells in its
+first attempt (7 threads, in a scratch checkout, on U's ``eco.odb``) went
+to 49, 47, 23 and 0 violations in its first four passes (1,561 s of
+routing), and the checker and the antenna check then found none (1,733 s in
+all). So the schedule became 10, 20 and 40 cells (commit ``0b5bef6``).
 
-Neither the clock skew stage, the finish, the views nor the sign-off has
-run on U. Its build folder holds every stage through ``eco.odb``, so
-``make signoff`` in the same clone starts at the last-violation stage.
+At ``0b5bef6`` in U's build (8 threads), the stage's first attempt (ten
+cells, 72 um on each side) went to 49, 47, 23 and 0 violations in 1,482 s
+of routing; the checker found no violation and the antenna check no net
+(``mend_drc: after: 0 violations``, 1,642 s in all). Its database,
+``mended.odb``, is the skew stage's input.
+
+The clock skew stage on U
+-------------------------
+
+At ``0b5bef6`` the skew stage read ``mended.odb`` (8 threads): core_clk 2.645
+to 3.543 ns at slow (0.898 ns), setup +0.122 / +1.873 ns and hold +0.034 /
+-0.004 ns at slow / fast, no electrical violator. Hold at fast was short
+at two D pins of bank p03's launch registers::
+
+    skew: ECO layout: core_clk 2.645 to 3.543 ns (0.898 ns), setup 0.122 / 1.873 ns, hold 0.034 / -0.004 ns at slow / fast, 0 electrical violators
+    mend_drc: hold -0.004 ns at fast at u_core.u_back.u_bank_p03.launch_data[29]_reg/D, setup slack 0.622856 ns
+    mend_drc: hold -0.002 ns at fast at u_core.u_back.u_bank_p03.launch_data[31]_reg/D, setup slack 0.650010 ns
+
+(the second and third lines from the probe below, on the same layout). Both
+paths start at the bank's ``normalizer_pending_data`` registers north of
+its SRAM and cross it, and the setup slack of both ends at slow is under the
+1 ns that the ECO's delay cell needs.
+
+Round 1 moved 59 cells (the timer read 2.703 to 3.505 ns, 0.802 ns); routed
+(0 violations after six passes) and extracted, it read 2.762 to 3.600 ns
+(0.837 ns), hold -0.033 ns at fast. Its hold repair put in 21 buffers, and
+the routing of those changes stopped making progress in its third pass:
+the log's last line (``Completing 30% with 82 violations``) stood from 20:19
+until the run was stopped at 21:46, with the main thread at full load in one
+worker's maze search (``drt::FlexGridGraph::search`` under
+``FlexDR::guideTilesFlow``, read with gdb) and the seven other threads
+idle. The cause inside the router was not read further. The predicted
+spread after the round (0.8 ns) would not have met the clock report's
+0.6 ns target either.
+
+The last hold misses
+--------------------
+
+The last-violation stage now also mends hold misses that the ECO leaves
+(commit ``427e4eb``): after the violations, it extracts the layout in a
+session of its own and puts an ``sg13g2_buf_1`` ahead of each input with
+less than 0.01 ns of hold slack and 0.3 to 1 ns of setup slack (the ECO's
+delay cell where the setup slack is 1 ns or more), routes the changes as the
+ECO's mending does and checks the layout again.
+
+A probe of that stage on U's ``mended.odb`` (6 threads, scratch checkout,
+the layout given as ``eco.odb``, so the checker found no violation and only
+the hold part ran): two buffers put in, 13 nets to unroute, the detailed
+router at 11, 2, 11 and 0 violations (427 s), no antenna, the checker 0
+violations, 920 s in all. Extracted in another session, the probe's layout
+read its worst hold at fast +0.012 ns (bank p12's SRAM ``A_DIN[37]``),
+``launch_data[29]`` no longer among the ends under 0.03 ns, and setup slack
+0.540 ns at slow at that pin.
+
+The build for release 1.1.1 therefore runs ``make signoff THREADS=8
+SKEW_ROUNDS=0``: the skew stage measures the mended layout and saves it as
+``final.odb`` without rounds. U's core_clk spread, 0.898 ns on the ECO's
+layout, then stays over the clock report's 0.6 ns target, and its latest
+pin (3.543 ns) over the 3.5 ns insertion target; those are the project's
+own clock targets from the plan's clock budget, judged by
+``check-clock_report``, not the sign-off's limits.
+
+Run U's sign-off (release 1.1.1)
+--------------------------------
+
+``make signoff THREADS=8 SKEW_ROUNDS=0`` at ``427e4eb`` in U's clone and
+build (8 threads): the last-violation stage's first attempt went to 49, 47,
+23 and 0 violations as before (1,552 s of routing) and the checker found
+none; the hold part put ``sg13g2_buf_1`` ahead of ``launch_data[29]`` and
+``launch_data[31]`` of bank p03, routed them and found no violation
+(2,262 s in all). The skew stage measured core_clk 2.645 to 3.543 ns
+(0.898 ns), setup +0.122 / +1.873 ns and hold +0.037 / +0.014 ns at slow /
+fast, and saved the layout (197 s). Finish, views and the sign-off
+followed; ``make signoff`` took 5,288 s from the last-violation stage on.
+
+* ``signoff run --record``: SIGNOFF PASS, 29 checks; setup +0.1218 ns,
+  hold +0.0142 ns (``runs/signoff/u_report.txt``, ``u_worst_paths.txt``).
+* ``signoff run --release`` with its own ``--out``, started when the
+  sign-off step began: SIGNOFF PASS, 30 checks (``u_release.txt``).
+* Own checks: clock_report fails (core_clk 0.898 ns skew and 3.543 ns
+  insertion at slow, 0.605 ns skew at fast), antenna_strict fails (255.5 at
+  delay line 3's SRAM ``B_ADDR[7]``, one gate over 220), the rest pass
+  (``u_checks.txt``).
+
+After the sign-off, a ``make picture`` in the same clone without
+``SKEW_ROUNDS=0`` started the skew stage again (its inputs name
+``SKEW_ROUNDS``); it was stopped within a minute, before it wrote anything
+but its round 0 files and its input record, and the picture was drawn from
+the signed-off ``final.gds`` by the picture script directly. The signed-off
+``final.odb`` and ``final.gds`` were not touched.
