@@ -74,14 +74,14 @@
     "plusargs": [
       "+test=workload",
       "+test=registers",
-      "+test=latency",
+      "+test=latency,early_end_first_fold_reset",
       "+test=align_max_delay",
       "+test=model_straddle",
       "+test=disturb",
       "+test=ring",
       "+test=fold_read",
       "+test=resets",
-      "+test=loss_in_fold,loss_after_apply,suspect_marker",
+      "+test=loss_in_fold,loss_after_apply,suspect_marker,early_end_first_fold_apply",
       "+test=lag_check",
       "+test=dark_channel"
     ]

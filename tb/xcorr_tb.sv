@@ -2448,6 +2448,136 @@ module xcorr_tb;
     expect_reg(REG_MODEL_EPOCH, 32'(2 * SUSPECT_ROUNDS), "suspect_marker: MODEL_EPOCH");
   endtask
 
+  // End a run's first frame early just after its first fold
+
+  localparam int FIRST_BLOCK_END = SETTLE_STEPS + STEPS_PER_FOLD - 1;
+  localparam int RESET_SWEEP_OFFSETS = 55;
+  localparam int APPLY_SWEEP_FIRST = 10;
+  localparam int APPLY_SWEEP_OFFSETS = 8;
+  localparam int APPLY_SWEEP_TRIALS = 3 * APPLY_SWEEP_OFFSETS;
+  localparam logic [63:0] VALID_STATUS_MASK = 64'h0000_FFEF_FFFF_FFFF;
+
+  function automatic real latest_launch(longint line);
+    real latest;
+    latest = 0.0;
+    for (int lane = 0; lane < 4; lane++)
+      if (line_time(lane, line) > latest) latest = line_time(lane, line);
+    return latest;
+  endfunction
+
+  // Wait for a frame that runs to its end, then check its status in every pair and its lag words
+  task automatic check_valid_frame(int frame, int epoch, string what);
+    bit ok;
+    bank_queue_t words;
+    logic [31:0] id;
+    reg_read(REG_ID, id);
+    wait_frame_done(frame, ok);
+    check_true(ok, $sformatf("%s: frame %0d not done", what, frame));
+    check_status_words(frame, {16'd0, 8'(epoch), 8'd0, 32'(frame)} | (64'd1 << 32),
+                       VALID_STATUS_MASK, what);
+    for (int pair = 0; pair < 6; pair += 5) begin
+      bank_read(pair, (frame % SLOTS) * 16, int'(id[7:0]), words);
+      foreach (words[index])
+        check_true(words[index][63], $sformatf("%s: frame %0d pair %0d lag word %0d not normalized: %h",
+                                               what, frame, pair, index, words[index]));
+    end
+    note($sformatf("%s: frame %0d valid in all six pairs", what, frame));
+  endtask
+
+  // Sweep a lane 2 reset over the core cycles after the last step of a run's first block. Each
+  // trial realigns with an apply pending, so that its marker is also the apply step.
+  task automatic test_early_end_first_fold_reset();
+    bank_queue_t words;
+    logic [31:0] cause;
+    real write_ns;
+    write_ns = spi_bit_offset(47) + SPI_HALF_NS + SPI_TAIL_NS + SPI_GAP_NS;
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
+    configure_run(5, 128);
+    reg_write(REG_CONTROL, 32'h0000_0504);
+    start_stream(MODE_SYNTH);
+    for (int trial = 0; trial <= RESET_SWEEP_OFFSETS; trial++) begin
+      longint marker;
+      real launch;
+      real start;
+
+      // Realign with an apply pending
+      reg_write(REG_MODEL_APPLY, 32'd1);
+      marker = free_line() + longint'((2.0 * write_ns + 300.0) / LANE_PERIOD_NS);
+      add_marker(marker, 4'hF);
+      reg_write(REG_CONTROL, 32'h0000_0500);
+
+      // Check the frame that the previous trial ended while this one settles
+      if (trial > 0) begin
+        bank_read((trial - 1) % 6, ((trial - 1) % SLOTS) * 16 + 15, 1, words);
+        check_word($sformatf("offset %0d: status of frame %0d", trial - 1, trial - 1), words[0],
+                   invalid_status(trial - 1, trial, 1), STATUS_MASK);
+      end
+
+      // Let the last frame run to its end
+      if (trial == RESET_SWEEP_OFFSETS) begin
+        check_valid_frame(trial, trial + 1, "early_end_first_fold_reset");
+        break;
+      end
+
+      // Time the last bit of the lane 2 reset from the latest launch of the first block's last step
+      launch = latest_launch(marker + FIRST_BLOCK_END);
+      start = launch + trial * core_period - spi_bit_offset(47);
+      if (start < $realtime) fail($sformatf("bench: offset %0d write planned %0.1f ns late", trial,
+                                            $realtime - start));
+      else #(start - $realtime);
+      reg_write(REG_CONTROL, 32'h0000_0504);
+      note($sformatf("early_end_first_fold_reset: lane 2 reset %0d core cycles after the launch of step n + 31 of frame %0d",
+                     trial, trial));
+    end
+    expect_reg(REG_MODEL_EPOCH, 32'(RESET_SWEEP_OFFSETS + 1), "early_end_first_fold_reset: MODEL_EPOCH");
+    check_loss_cause(16'h0200, 16'h0400, "early_end_first_fold_reset", cause);
+  endtask
+
+  // Sweep an apply step over the steps after the last step of a frame's first block. Each apply
+  // ends the first frame of the run that the previous apply started. The sweep runs three times,
+  // because the core cycles that a given number of steps spans depend on the clock phases.
+  function automatic int apply_offset(int trial);
+    return APPLY_SWEEP_FIRST + trial % APPLY_SWEEP_OFFSETS;
+  endfunction
+
+  task automatic test_early_end_first_fold_apply();
+    bank_queue_t words;
+    longint apply_line;
+    int frames;
+    start_lanes(0.0, 0.0, 0.0, 0.0);
+    power_on_reset();
+    configure_run(5, 128);
+    reg_write(REG_MODEL_APPLY, 32'd1);
+    start_stream(MODE_SYNTH);
+    apply_line = 300;
+    add_marker(apply_line, 4'hF);
+    for (int trial = 0; trial < APPLY_SWEEP_TRIALS; trial++) begin
+      int offset;
+      offset = apply_offset(trial);
+
+      // Make the next apply pending once this apply step has been taken
+      wait_line(apply_line + 20);
+      reg_write(REG_MODEL_APPLY, 32'd1);
+      apply_line += FIRST_BLOCK_END + offset;
+      add_marker(apply_line, 4'hF);
+      note($sformatf("early_end_first_fold_apply: apply step %0d steps after the first block of frame %0d",
+                     offset, trial));
+    end
+
+    // Stop the run with a lane reset once the frame after the sweep is done, then read the statuses
+    wait_line(apply_line + 20);
+    frames = APPLY_SWEEP_TRIALS;
+    check_valid_frame(frames, frames + 1, "early_end_first_fold_apply");
+    reg_write(REG_CONTROL, 32'h0000_0501);
+    for (int frame = 0; frame < frames; frame++) begin
+      bank_read(frame % 6, (frame % SLOTS) * 16 + 15, 1, words);
+      check_word($sformatf("offset %0d: status of frame %0d", apply_offset(frame), frame),
+                 words[0], invalid_status(frame, frame + 1, 2), STATUS_MASK);
+    end
+    expect_reg(REG_MODEL_EPOCH, 32'(frames + 1), "early_end_first_fold_apply: MODEL_EPOCH");
+  endtask
+
   // Check the ports
 
   // Count core cycles for the irq clear window
@@ -2568,6 +2698,8 @@ module xcorr_tb;
         "loss_in_fold": test_loss_in_fold();
         "loss_after_apply": test_loss_after_apply();
         "suspect_marker": test_suspect_marker();
+        "early_end_first_fold_reset": test_early_end_first_fold_reset();
+        "early_end_first_fold_apply": test_early_end_first_fold_apply();
         "lag_check": test_lag_check();
 `ifdef SCAN_ENABLE_RUN
         "scan_enable": test_scan_enable();
