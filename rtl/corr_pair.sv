@@ -289,9 +289,11 @@ module corr_pair #(
     fold_start |-> engine_state == ENGINE_IDLE
   );
 
+  // A first fold is shorter than a full one, and an early end's status
+  // write may follow either at once
   fold_completes : assert property (
     @(posedge clk) disable iff (!rst_n)
-    $past(fold_start, FOLD_CYCLES + 1) |-> engine_state == ENGINE_IDLE
+    $past(fold_start, FOLD_CYCLES + 1) |-> !(engine_state inside {ENGINE_FOLD, ENGINE_FIRST})
   );
 
   end_held : assert property (
