@@ -28,6 +28,15 @@ the documents corrected ([Release 1.1.1](#release-111)). Release 1.1 (commit
 recovery that followed release 1.1 is deferred and is not part of either
 release.
 
+After release 1.1.1, commit `2b1dc0e` corrects the RTL assertion
+`fold_completes` (a frame that ends early just after its first fold stopped
+the simulation on legal input) and adds the bench runs
+`early_end_first_fold_reset` and `early_end_first_fold_apply`, which stop on
+the old assertion and pass on the new one. It adds no synthesized logic (its
+synthesis gives a `synth.v` byte-identical to U's), so it is meant to join
+U's layout in release 1.1.1; the sign-off has not yet been run at that
+commit, so it is not signed off (see [Open items](#open-items)).
+
 ## Targets against results
 
 Every figure is from run U, release 1.1.1 (`runs/signoff/u_report.txt`,
@@ -240,6 +249,16 @@ predicted spread (0.8 ns) would not have met the 0.6 ns target either.
   for 88 minutes) and was stopped, so the release runs no skew round; the
   placement was not changed. The antenna needs a diode beside that SRAM
   input, by an ECO of the routed layout; it was not made.
+* The assertion correction and its bench runs (commit `2b1dc0e`) are not
+  signed off: `make signoff THREADS=8 SKEW_ROUNDS=0` at that commit, on U's
+  build, reruns synthesis (identical netlist) and the sign-off, about 90
+  minutes, and has not been run. Only the assertion stop has been seen to
+  fail on the old RTL; the new runs' status-word, `MODEL_EPOCH` and
+  `LOSS_CAUSE` checks have not been seen to fail on a bad input. The apply
+  run's step sweep cannot be sure to reach the 16-cycle point on every seed
+  (`tb/README.rst`). The committed bench was last built and run before one
+  unused function was removed from it; it parses. `fold_starts_idle` and
+  `end_written` were read for the same assumption, not proved.
 * The skew stage has no guard against a stalled detailed router: a round
   that stalls holds the build until it is stopped.
 * The comment at the end of `flow/eco.tcl` still says that the clock skew
