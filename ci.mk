@@ -18,18 +18,24 @@ ci-floorplan-check:
 	@echo "ci-floorplan-check: start"
 	$(PYTHON_TEST) -m pytest -q tests/test_check_floorplan.py
 
-# Prove that the aligner ignores the FIFO of a lane in reset
+# Prove that the aligner ignores the FIFO of a lane in reset, and the fold
+# engine's assertions at LAGS 6, 8 and 10
 # LANE_ALIGN names the aligner to check, so that an older one can be tried.
+# FOLD_DEFINES passes defines to formal/fold_engine.sv, which can select a
+# property that must fail (formal/README.rst).
 FORMAL_OUT ?= build/formal
 LANE_ALIGN ?= rtl/lane_align.sv
+FOLD_DEFINES ?=
 
 ci-formal:
 	@echo "ci-formal: start"
-	rm -rf $(FORMAL_OUT)/lane_reset_mask*
+	rm -rf $(FORMAL_OUT)/lane_reset_mask* $(FORMAL_OUT)/fold_engine*
 	mkdir -p $(FORMAL_OUT)
+	$(PYTHON_TEST) formal/fold_engine_text.py rtl/corr_pair.sv formal/fold_engine.props
 	LANE_ALIGN=$(LANE_ALIGN) sby -f -j 2 --prefix $(FORMAL_OUT)/lane_reset_mask formal/lane_reset_mask.sby
-	@for task in prove cover; do \
-	  status=$$(cat $(FORMAL_OUT)/lane_reset_mask_$$task/status 2>/dev/null); \
+	FOLD_DEFINES="$(FOLD_DEFINES)" sby -f -j 3 --prefix $(FORMAL_OUT)/fold_engine formal/fold_engine.sby
+	@for task in lane_reset_mask_prove lane_reset_mask_cover fold_engine_lags6 fold_engine_lags8 fold_engine_lags10; do \
+	  status=$$(cat $(FORMAL_OUT)/$$task/status 2>/dev/null); \
 	  echo "ci-formal: $$task $${status:-no status}"; \
 	  case "$$status" in PASS*) ;; *) exit 1 ;; esac; \
 	done

@@ -107,7 +107,7 @@ of this repository.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, the floorplan check's tests, the lane reset proof (`make ci-formal`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model unit tests, the floorplan check's tests, the lane reset proof and the fold engine proof (`make ci-formal`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan with pad ring and SRAMs, power grid, scan replacement and placement |
 | `make cts` | clock trees with balancing, and setup and hold repair |
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
@@ -148,7 +148,7 @@ from there 5,288 s.
 | [doc/flow.rst](doc/flow.rst) | the physical flow |
 | [doc/signoff.rst](doc/signoff.rst) | `make signoff` and the project's own checks |
 | [tb/README.rst](tb/README.rst) | the testbench runs and the surviving mutants |
-| [formal/README.rst](formal/README.rst) | the proof that the aligner ignores the FIFO of a lane in reset |
+| [formal/README.rst](formal/README.rst) | the proofs that the aligner ignores the FIFO of a lane in reset and that the fold engine's assertions hold at LAGS 6, 8 and 10 |
 
 ## Release 1.1
 
