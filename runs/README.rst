@@ -232,10 +232,14 @@ U       ``make signoff THREADS=8 SKEW_ROUNDS=0``    sign-off       +0.122    —
         at ``427e4eb`` (release 1.1.1): SIGNOFF
         PASS, --release PASS; own clock_report and
         antenna_strict fail
+U2      ``make signoff THREADS=8 SKEW_ROUNDS=0``    sign-off       +0.122    —          +0.014     —         0      57.48%
+        at ``421b96a`` on U's build (synthesis
+        equal, no stage after it reran): SIGNOFF
+        PASS, --release PASS; own checks as U
 ======  ==========================================  =============  ========  =========  =========  ========  =====  =======
 
 A1's and A2's utilization is that of the outline check on the scan netlist.
-X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst``, U in ``repair.rst`` and E9 in
+X1 to X32, A1, A2, C, D1, D2, F, G, H, I, J, K, M, N, Q, T and DX are recorded in ``closure.rst``, U and U2 in ``repair.rst`` and E9 in
 ``eco.rst``. G1 to G15, R12, R13 and R14 are recorded in ``power.rst``, where the power
 estimates stand beside the timing figures (G runs on 4 threads). From X7 on, slack is the worst over every path group.
 

@@ -288,3 +288,29 @@ After the sign-off, a ``make picture`` in the same clone without
 but its round 0 files and its input record, and the picture was drawn from
 the signed-off ``final.gds`` by the picture script directly. The signed-off
 ``final.odb`` and ``final.gds`` were not touched.
+
+Run U2: U's sign-off at ``421b96a``
+-----------------------------------
+
+``421b96a`` adds to ``427e4eb`` the corrected assertion ``fold_completes``
+and the bench runs ``early_end_first_fold_reset`` and
+``early_end_first_fold_apply``. In U's clone, moved to ``421b96a``,
+``make signoff THREADS=8 SKEW_ROUNDS=0`` reran synthesis (57 s); its netlist
+equalled U's, so no later stage reran, and the sign-off and the own checks
+followed.
+
+* The first attempt's ``signoff run --record`` was killed by the kernel for
+  want of memory (exit 137, 11.9 GB resident) while a ``signoff run
+  --release`` with its own ``--out`` ran beside it (started when the
+  sign-off step began) and, earlier, two counterexample replays of the
+  fold engine proof (8.7 and 9.9 GB each, also killed). Every check that it
+  had finished had passed, the bench with 19 of 19 items.
+* The ``--release`` run beside it: SIGNOFF PASS, 30 checks, 3,058 s
+  (``runs/signoff/u2_release.txt``).
+* ``make signoff THREADS=8 SKEW_ROUNDS=0`` again, with no other sign-off
+  beside it (proofs without traces ran beside it): ``signoff run
+  --record`` SIGNOFF PASS, 29 checks, with the figures of U (setup +0.1218 ns, hold +0.0142 ns, 65.533 mW;
+  ``u2_report.txt``); the bench's runs took 64 s in all. Own checks as in U:
+  clock_report and antenna_strict fail with the same figures, the rest pass
+  (``u2_checks.txt``); 2,490 s in all.
+

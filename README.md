@@ -13,35 +13,31 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run U, release 1.1.1 (make picture's script on its final GDS)](runs/signoff/layout.png)
 
-**Status: release 1.1.1 is signed off.** Release 1.1.1 is commit `427e4eb`,
+**Status: release 1.1.1 is signed off.** Release 1.1.1 is commit `421b96a`,
 built by `make signoff THREADS=8 SKEW_ROUNDS=0` in a clean clone of that
-commit with `build/` linked to a cache folder (run U):
+commit with `build/` linked to a cache folder (run U; its sign-off at
+`421b96a` is recorded as U2):
 `signoff run --record` SIGNOFF PASS (29 checks), and `signoff run --release`
 on the same build SIGNOFF PASS (30 checks). Two of the project's own checks
 fail on it, so `make signoff` ends "not signed off": the clock report
 (`core_clk` skew 0.898 ns and insertion 3.543 ns at slow, against the plan's
 0.6 and 3.5 ns) and the stricter antenna deck (one SRAM address input at a
 ratio of 255.5, against a bound of 220); see [Open items](#open-items).
-Release 1.1.1 is release 1.1's design with three RTL defects repaired and
-the documents corrected ([Release 1.1.1](#release-111)). Release 1.1 (commit
-`e6ecfa2`, run T) stays signed off, with every own check passing. The power
-recovery that followed release 1.1 is deferred and is not part of either
-release.
-
-After release 1.1.1, commit `2b1dc0e` corrects the RTL assertion
-`fold_completes` (a frame that ends early just after its first fold stopped
-the simulation on legal input) and adds the bench runs
-`early_end_first_fold_reset` and `early_end_first_fold_apply`, which stop on
-the old assertion and pass on the new one. It adds no synthesized logic (its
-synthesis gives a `synth.v` byte-identical to U's), so it is meant to join
-U's layout in release 1.1.1; the sign-off has not yet been run at that
-commit, so it is not signed off (see [Open items](#open-items)).
+Release 1.1.1 is release 1.1's design with three RTL defects repaired, one
+RTL assertion corrected and the documents corrected
+([Release 1.1.1](#release-111)). Release 1.1 (commit `e6ecfa2`, run T) stays
+signed off, with every own check passing. The power recovery that followed
+release 1.1 is deferred and is not part of either release. Commit `98e2d1a`
+and later add the fold engine proof and records; they change no RTL,
+constraint or flow file.
 
 ## Targets against results
 
-Every figure is from run U, release 1.1.1 (`runs/signoff/u_report.txt`,
-`u_release.txt`, `u_checks.txt`, `u_lane_report.txt`,
-`u_worst_paths.txt`), unless the row names another run.
+Every figure is from run U, release 1.1.1, unless the row names another
+run. U's layout was signed off at `427e4eb` (`runs/signoff/u_report.txt`,
+`u_release.txt`, `u_checks.txt`, `u_lane_report.txt`, `u_worst_paths.txt`)
+and again at `421b96a` (U2: `u2_report.txt`, `u2_release.txt`,
+`u2_checks.txt`), with equal figures.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -176,9 +172,9 @@ was not signed off: SIGNOFF FAIL, and `--release` SIGNOFF FAIL
 
 ## Release 1.1.1
 
-Release 1.1.1 repairs three defects of release 1.1's RTL and carries no other
-change to the design. The specification's section on the RTL freeze lists
-both RTL changes with their reasons.
+Release 1.1.1 repairs three defects of release 1.1's RTL, corrects one RTL
+assertion and carries no other change to the design. The specification's
+section on the RTL freeze lists both RTL repairs with their reasons.
 
 * A loss of alignment reached frame control while the steps taken before it
   were still in the six-stage tag pipeline. An apply step just ahead of a
@@ -198,26 +194,38 @@ both RTL changes with their reasons.
   the range of a shadow `V`, when the `STATUS` fields change, the register
   address after 0xFF, a run whose baseline turns cold, and which step first
   uses a `BASELINE_SHIFT` write.
+* The assertion `fold_completes` of each pair now asks that the fold states
+  have ended FOLD_CYCLES + 1 cycles after a fold start, since a first fold
+  is shorter than a full one and an early end's status write may follow it
+  at once. It adds no synthesized logic (the synthesized netlist equals
+  U's byte for byte). The bench runs `early_end_first_fold_reset` and
+  `early_end_first_fold_apply` end a run's first frame early by a lane reset
+  and by an apply step, swept over the cycles after its first fold; both
+  stop on the old assertion and pass on the new one. `make ci-formal`
+  proves the pair's four fold engine assertions at LAGS 6, 8 and 10
+  (`formal/README.rst`).
 
-Release 1.1.1 is commit `427e4eb` and is **signed off** by the sign-off
+Release 1.1.1 is commit `421b96a` and is **signed off** by the sign-off
 command. Its layout is run U: `make signoff THREADS=8 SKEW_ROUNDS=0` in a
 clean clone, with `build/` linked to a cache folder in which each stage ran
 once at the first commit that gave it its present inputs (through the tree
 at `50ca654`, the route stage and the ECO at `3816cde`, the last-violation
-stage and the rest at `427e4eb`); a stage reruns only when the content of
-its inputs changes, so `make signoff THREADS=8 SKEW_ROUNDS=0` from an empty
-folder at `427e4eb` runs the same stages.
+stage and the rest at `427e4eb`, synthesis again at `421b96a` with a netlist
+equal to the earlier one, so no later stage reran); a stage reruns only
+when the content of its inputs changes, so `make signoff THREADS=8
+SKEW_ROUNDS=0` from an empty folder at `421b96a` runs the same stages.
 
-* `signoff run signoff/xcorr_chip.toml --record`: SIGNOFF PASS, 29 checks
-  (`runs/signoff/u_report.txt`).
+* `signoff run signoff/xcorr_chip.toml --record` at `421b96a`: SIGNOFF
+  PASS, 29 checks (`runs/signoff/u2_report.txt`); at `427e4eb`, before the
+  assertion correction, it also passed (`u_report.txt`).
 * `signoff run signoff/xcorr_chip.toml --release` on the same build with its
-  own `--out`: SIGNOFF PASS, 30 checks (`runs/signoff/u_release.txt`).
+  own `--out`: SIGNOFF PASS, 30 checks (`runs/signoff/u2_release.txt`).
 * Own checks: views, tm2_spacing, scan_shift, utilization, xstate_synth,
   xstate_final and spi_timing pass; clock_report and antenna_strict fail
-  (`runs/signoff/u_checks.txt`), so `make signoff` ends "not signed off".
+  (`runs/signoff/u2_checks.txt`), so `make signoff` ends "not signed off".
 * Figures: the table above, with the worst paths in
   `runs/signoff/u_worst_paths.txt` and the lane report in
-  `runs/signoff/u_lane_report.txt`.
+  `runs/signoff/u_lane_report.txt` (the same layout).
 * Not run on U: the kit's extra DRC rule sets.
 
 U's flow is release 1.1's with three changes: the route stage's antenna
@@ -249,16 +257,19 @@ predicted spread (0.8 ns) would not have met the 0.6 ns target either.
   for 88 minutes) and was stopped, so the release runs no skew round; the
   placement was not changed. The antenna needs a diode beside that SRAM
   input, by an ECO of the routed layout; it was not made.
-* The assertion correction and its bench runs (commit `2b1dc0e`) are not
-  signed off: `make signoff THREADS=8 SKEW_ROUNDS=0` at that commit, on U's
-  build, reruns synthesis (identical netlist) and the sign-off, about 90
-  minutes, and has not been run. Only the assertion stop has been seen to
-  fail on the old RTL; the new runs' status-word, `MODEL_EPOCH` and
+* The bench runs that end a first frame early (`early_end_first_fold_reset`,
+  `early_end_first_fold_apply`) have been seen to fail on the old RTL only
+  through the assertion stop; their status-word, `MODEL_EPOCH` and
   `LOSS_CAUSE` checks have not been seen to fail on a bad input. The apply
   run's step sweep cannot be sure to reach the 16-cycle point on every seed
-  (`tb/README.rst`). The committed bench was last built and run before one
-  unused function was removed from it; it parses. `fold_starts_idle` and
-  `end_written` were read for the same assumption, not proved.
+  (`tb/README.rst`). With them the bench's runs took 64 s in all in U2's
+  sign-off (63 s in its release run, both beside other runs), over the
+  40 s that the sign-off's note names.
+* The fold engine proof restates the RTL's assertions in its harness; a
+  text guard compares them, and that each restatement means the same as its
+  SVA property was read, not proved. It has no cover task (a trace needs
+  about 2,200 steps); properties that must fail stand in for covers
+  (`formal/README.rst`).
 * The skew stage has no guard against a stalled detailed router: a round
   that stalls holds the build until it is stopped.
 * The comment at the end of `flow/eco.tcl` still says that the clock skew
