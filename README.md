@@ -262,9 +262,7 @@ predicted spread (0.8 ns) would not have met the 0.6 ns target either.
   through the assertion stop; their status-word, `MODEL_EPOCH` and
   `LOSS_CAUSE` checks have not been seen to fail on a bad input. The apply
   run's step sweep cannot be sure to reach the 16-cycle point on every seed
-  (`tb/README.rst`). With them the bench's runs took 64 s in all in U2's
-  sign-off (63 s in its release run, both beside other runs), over the
-  40 s that the sign-off's note names.
+  (`tb/README.rst`).
 * The fold engine proof restates the RTL's assertions in its harness; a
   text guard compares them, and that each restatement means the same as its
   SVA property was read, not proved. It has no cover task (a trace needs
@@ -323,9 +321,12 @@ predicted spread (0.8 ns) would not have met the 0.6 ns target either.
   `scan_en` caught before the specification left that value undefined. One
   control mutant (channel 3's `word_valid` stuck at 1) survives as well.
   `tb/README.rst` gives the reasoning for each.
-* `make ci` through `.ci/run`, from a clean clone of commit `f77efc4` (later
-  commits change documents and records only) with an empty `HOME`, passed
-  in 920 s beside run U's 8-thread ECO (1,012 s at `f402a1b`), against an
-  aim of 20 minutes. The twelve bench runs took 39.7 s in all in a function
-  run of `f402a1b` and 65 s at `719cace` beside other runs, against the 40 s
-  that the sign-off's note names.
+* `make ci` through `.ci/run`, from a clean clone of commit `98e2d1a` with
+  an empty `HOME` and no other run beside it, passed in 1,203 s (920 s at
+  `f77efc4` beside run U's 8-thread ECO), against an aim of 20 minutes; the
+  fold engine proofs took 7, 17 and 49 s of it (wall clock, side by side).
+  The twelve bench runs took 39.7 s in all in a function run of `f402a1b`;
+  with the two runs that end
+  a first frame early, the sign-off's bench read 64 s in U2 and 63 s in its
+  release run (both beside other runs), against the 40 s that the
+  sign-off's note names.
