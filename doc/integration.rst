@@ -366,9 +366,15 @@ untimed path, which in rare cases leaves another lane reading the wrong FIFO
 word until it is reset itself. The second defect errs on the safe side, since
 the host then discards valid frames but keeps none with slipped samples. With
 release 1.1, read ``RUN_STATE`` as stopped while ``STATUS.ALIGNED`` is 0, and
-set and clear ``LANE_RESET`` for all four lanes together. Release 1.1.1 is
-not yet signed off; its layout (run U) had not reached the sign-off when this
-guide was written.
+set and clear ``LANE_RESET`` for all four lanes together. Release 1.1.1
+(commit ``421b96a``, run U) is not signed off. The sign-off command passes
+on its layout (SIGNOFF PASS with 29 checks, ``--release`` with 30), but two
+of the project's own checks fail: ``core_clk`` skew 0.898 ns and insertion
+3.543 ns at slow, and skew 0.605 ns at fast, against 0.6 and 3.5 ns; and the
+stricter antenna deck reads 255.5 at delay line 3's SRAM input ``B_ADDR[7]``,
+against 220. Its other figures are within the targets of the table below;
+they are given in the README's targets table. The table below is release
+1.1's.
 
 =====================================  ==========================================
 item                                   state (run T)

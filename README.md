@@ -13,23 +13,24 @@ cells in its scan netlist (outline check of the current RTL).
 
 ![Routed and filled layout of run U, release 1.1.1 (make picture's script on its final GDS)](runs/signoff/layout.png)
 
-**Status: release 1.1.1 is signed off.** Release 1.1.1 is commit `421b96a`,
-built by `make signoff THREADS=8 SKEW_ROUNDS=0` in a clean clone of that
-commit with `build/` linked to a cache folder (run U; its sign-off at
-`421b96a` is recorded as U2):
-`signoff run --record` SIGNOFF PASS (29 checks), and `signoff run --release`
+**Status: release 1.1.1 is not signed off.** Its commit is `421b96a` and
+its layout is run U, built by `make signoff THREADS=8 SKEW_ROUNDS=0` in a
+clean clone of that commit with `build/` linked to a cache folder (its
+sign-off at `421b96a` is recorded as U2). The sign-off command passes on it:
+`signoff run --record` SIGNOFF PASS (29 checks) and `signoff run --release`
 on the same build SIGNOFF PASS (30 checks). Two of the project's own checks
-fail on it, so `make signoff` ends "not signed off": the clock report
-(`core_clk` skew 0.898 ns and insertion 3.543 ns at slow, against the plan's
-0.6 and 3.5 ns) and the stricter antenna deck (one SRAM address input at a
-ratio of 255.5, against a bound of 220); see [Open items](#open-items).
-Release 1.1.1 is release 1.1's design with three RTL defects repaired, one
-RTL assertion corrected and the documents corrected
-([Release 1.1.1](#release-111)). Release 1.1 (commit `e6ecfa2`, run T) stays
-signed off, with every own check passing. The power recovery that followed
-release 1.1 is deferred and is not part of either release. Commit `98e2d1a`
-and later add the fold engine proof and records; they change no RTL,
-constraint or flow file.
+fail, so `make signoff` ends "not signed off", and both misses stand in
+`signoff/pending`: the clock report (`core_clk` skew 0.898 ns and insertion
+3.543 ns at slow, skew 0.605 ns at fast, against the plan's 0.6 and 3.5 ns)
+and the stricter antenna deck (one SRAM address input at a ratio of 255.5,
+against a bound of 220). Release 1.1's layout met both. Release 1.1.1 is
+also not what `make signoff` builds from a clean checkout of its commit,
+since it was built with `SKEW_ROUNDS=0` on the command line; see
+[Open items](#open-items). Release 1.1.1 is release 1.1's design with three
+RTL defects repaired, one RTL assertion corrected and the documents
+corrected ([Release 1.1.1](#release-111)). Release 1.1 (commit `e6ecfa2`,
+run T) is signed off, with every own check passing. The power recovery that
+followed release 1.1 is deferred and is not part of either release.
 
 ## Targets against results
 
@@ -205,8 +206,8 @@ section on the RTL freeze lists both RTL repairs with their reasons.
   proves the pair's four fold engine assertions at LAGS 6, 8 and 10
   (`formal/README.rst`).
 
-Release 1.1.1 is commit `421b96a` and is **signed off** by the sign-off
-command. Its layout is run U: `make signoff THREADS=8 SKEW_ROUNDS=0` in a
+Release 1.1.1 is commit `421b96a` and is **not signed off**: the sign-off
+command passes on it, and two of the project's own checks fail. Its layout is run U: `make signoff THREADS=8 SKEW_ROUNDS=0` in a
 clean clone, with `build/` linked to a cache folder in which each stage ran
 once at the first commit that gave it its present inputs (through the tree
 at `50ca654`, the route stage and the ECO at `3816cde`, the last-violation
