@@ -53,11 +53,14 @@ HOLD_MARGIN := 0.03
 # under the target of 0.6 (flow/skew.tcl), and its largest number of rounds
 SKEW_WINDOW := 0.5
 SKEW_ROUNDS := 4
+# Time limit of one round in seconds; a round that reaches it is stopped and
+# not kept (run N's round took 26 minutes on 8 threads)
+SKEW_ROUND_LIMIT := 3600
 
 export TMPDIR := /tmp
 export BUILD LAGS RTL_FILES SDC_FUNC SDC_SHIFT CORE_PERIOD_NS CORE_UTILIZATION CORE_SIDE \
   MACRO_HALO CHANNEL_LIMIT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TOP_LAYER CLOCK_SPACING \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN SKEW_WINDOW SKEW_ROUNDS
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE HOLD_MARGIN SKEW_WINDOW SKEW_ROUNDS SKEW_ROUND_LIMIT
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS := $(BUILD)/logs
@@ -97,7 +100,7 @@ $(BUILD)/pdn.inputs: $(BUILD)/floorplan.odb FORCE | $(LOGS)
 	$(call inputs,flow/pdn.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,)
 
 $(BUILD)/place.inputs: $(BUILD)/pdn.odb FORCE | $(LOGS)
-	$(call inputs,flow/place.tcl flow/wire_rc.tcl flow/scan_stitch.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
+	$(call inputs,flow/place.tcl flow/wire_rc.tcl flow/scan_stitch.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MACRO_HALO|PLACE_DENSITY|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
 
 $(BUILD)/cts.inputs: $(BUILD)/place.odb FORCE | $(LOGS)
 	$(call inputs,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/lane_delays.tcl flow/lanes.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,CTS_CLUSTER_SIZE|CTS_CLUSTER_DIAMETER|CTS_BUFFER_DISTANCE|HOLD_MARGIN|MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)
@@ -106,16 +109,16 @@ $(BUILD)/route.inputs: $(BUILD)/cts.odb FORCE | $(LOGS)
 	$(call inputs,flow/route.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/clock_measure.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER|CLOCK_SPACING)
 
 $(BUILD)/eco_repair.inputs: $(BUILD)/routed.odb FORCE | $(LOGS)
-	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MACRO_HALO|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 $(BUILD)/eco.inputs: $(BUILD)/eco_repair.odb FORCE | $(LOGS)
-	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+	$(call inputs,flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MACRO_HALO|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 $(BUILD)/mend_drc.inputs: $(BUILD)/eco.odb FORCE | $(LOGS)
-	$(call inputs,flow/mend_drc.tcl flow/eco.tcl flow/wire_rc.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+	$(call inputs,flow/mend_drc.tcl flow/eco.tcl flow/wire_rc.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MACRO_HALO|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 $(BUILD)/skew.inputs: $(BUILD)/mended.odb FORCE | $(LOGS)
-	$(call inputs,flow/skew.tcl flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,SKEW_WINDOW|SKEW_ROUNDS|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
+	$(call inputs,flow/skew.tcl flow/eco.tcl flow/wire_rc.tcl flow/lanes.tcl flow/lane_delays.tcl flow/views.tcl flow/platform.tcl $(SDC_FUNC) $<,MACRO_HALO|SKEW_WINDOW|SKEW_ROUNDS|SKEW_ROUND_LIMIT|HOLD_MARGIN|MIN_ROUTING_LAYER|ROUTE_TOP_LAYER)
 
 # Run a stage with its log and time
 define run_stage

@@ -86,6 +86,20 @@ delay cell. The spread is therefore given twice: over the arcs that the gate
 takes (rise through the delay cell, fall through the direct input) and over
 the timer's worst arcs.
 
+Right after global placement, the stage keeps each SRAM's unit on the side
+of its pins. Every signal pin of the SRAMs lies on one long edge (the
+bottom in R0, the top in MX), and global placement put some of a unit's
+cells nearer the other edge: 130 of bank p03's and 179 of bank p12's in run
+U's placement, 98 and 2 in release 1.1's, among them request, launch and
+address registers, so their buses crossed the SRAM, where TopMetal1 is the
+only vertical layer. U's global routes then carried 61 overflow, its routed
+``core_clk`` spread grew to 0.963 ns in the channel between the central
+banks, and a net that crossed bank p03's SRAM was left shorted to its grid
+after the ECO. Each cell of the unit that lies within the SRAM's width and
+nearer its far edge is moved to the pin side, as far from the SRAM's halo
+as it was beyond the far halo, but no deeper than half the room before the
+next SRAM or the core edge; legalization settles it with the rest.
+
 Global placement is timing driven and keeps the buffers and sizes that its
 virtual repair chooses. On the same netlist it left a setup slack of
 -0.108 ns after placement repair, against -0.377 ns without it (run P8). The
@@ -235,7 +249,19 @@ round then buffers every wire over 600 um (``repair_design
 then runs until ``check_antennas`` is clean (three rounds at most); the
 repair takes the wires off the nets that it gives diodes, and their global
 routes are updated with the legalized diodes before they are routed in
-detail. Without the long-wire round, this first antenna round's detailed
+detail. After each antenna repair the SRAM inputs are counted again with
+the SRAM's own metal: the checker reads an SRAM input's gate area from the
+SRAM's LEF but not the metal behind the pin that the LEF gives with it
+(``ANTENNAPARTIALMETALAREA``), which the kit's deck finds in the SRAM's
+layout. Run U's delay line 3 SRAM ``B_ADDR[7]`` read 172.7 in the checker
+and 255.5 in the stricter deck (the project's own check, bound 220), its
+16.38 um² of Metal2 over a gate of 0.20085 um² adding 81.5. Each SRAM input
+whose checker ratio on an unprotected layer plus that share exceeds 180 gets
+an ``sg13g2_antennanp`` beside its pin, outside the SRAM's halo, and its net
+is routed again. In a probe of this step on U's final layout (4 threads,
+not a run of the flow), the count read 254.3 at that pin, put diodes on
+three inputs, routed them with no violation left in 566 s, and then read
+169.5 at worst. Without the long-wire round, this first antenna round's detailed
 routing had not converged on the layouts of runs G, X20 and H (about 120
 violations left on Metal4 and TopMetal1 after ten passes in X20), all of
 them in the channel between the two central banks on bus wires over 1 mm
@@ -318,13 +344,20 @@ ahead of ``clkbuf_4_3_0`` read its subtree 0.24 ns earlier instead of later
 (``HOLD_MARGIN``) and, where it is short, setup on the extracted routes,
 mends the last hold and electrical misses with the ECO's mending steps,
 and extracts the result. A round is kept only when its spread is at least
-5 ps smaller and setup, hold and the electrical limits hold as before;
-otherwise the rounds end, so a round that overshoots is dropped rather
+5 ps smaller, setup, hold and the electrical limits hold as before, and the
+detailed router's checker finds no more violations than before; otherwise
+the rounds end, so a round that overshoots is dropped rather
 than mended (the same step inside the ECO's mending rounds, runs X24 to
 X27, had no way back and ended at 0.616 to 0.653 ns). The routing, repair
 and mending steps are the ECO's own procedures, read from ``flow/eco.tcl``
 without its top level. ``SKEW_PLAN_ONLY`` stops a round after its moves, to
-read them without routing.
+read them without routing. Each round runs under a time limit
+(``SKEW_ROUND_LIMIT``, 3,600 s): on U's layout the first round's hold
+reroute stalled in its third pass, one worker's maze search at full load and
+the other threads idle, with no new log line for 87 minutes until it was
+stopped. A round that reaches the limit is stopped and not kept, and the
+rounds end. Since the limit is a time, a round near it may be kept on one
+machine and not on a slower one.
 
 Scan chains
 -----------
@@ -409,7 +442,8 @@ variable                  value             meaning
 ``CTS_BUFFER_DISTANCE``   100               um between buffers of the lane trees
 ``HOLD_MARGIN``           0.03              ns kept above zero hold slack
 ``SKEW_WINDOW``           0.5               ns, core_clk spread at slow that the clock skew stage aims for
-``SKEW_ROUNDS``           4                 largest number of clock skew rounds (release 1.1.1 is built with 0; see the README)
+``SKEW_ROUNDS``           4                 largest number of clock skew rounds
+``SKEW_ROUND_LIMIT``      3600              s, time limit of one clock skew round
 ========================  ================  =================================================================
 
 Die and core

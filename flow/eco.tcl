@@ -533,6 +533,174 @@ proc repair_antenna_rounds {label} {
     unroute_changed $before $guides
     route_changes $build "$label antenna round $round"
   }
+  repair_sram_antennas $label
+}
+
+# Count each SRAM's own metal at its inputs
+# The antenna checker reads an SRAM input's gate area from the SRAM's LEF
+# but not the metal behind the pin that the LEF gives with it
+# (ANTENNAPARTIALMETALAREA), which the kit's deck finds in the SRAM's layout.
+# In run U delay line 3's SRAM B_ADDR[7] read 172.7 in the checker, under
+# the kit's limit of 200, and 255.5 in the project's stricter copy of the
+# kit's deck, whose bound is 220: the pin's 16.38 um2 of Metal2 over its
+# gate of 0.20085 um2 add 81.5. Release 1.1's worst, 205.4, was also an
+# SRAM address input. Each SRAM input whose checker ratio plus that share
+# exceeds 180 gets a diode beside its pin, outside the SRAM's halo, and its
+# net is routed again. The bound is a proc, since the skew stage and the
+# last-violation stage read only the procs of this script.
+proc sram_antenna_ratio {} { return 180.0 }
+
+# The SRAM's own metal over the gate, for each input pin of its LEF
+proc sram_pin_shares {} {
+  global cell_lefs sram_masters
+  set shares [dict create]
+  foreach path $cell_lefs {
+    set file [open $path]
+    set macro ""
+    set pin ""
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set macro $name
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin $name
+        set metal 0.0
+        set gate 0.0
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAPARTIALMETALAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        set metal [expr {$metal + $area}]
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+        set gate [expr {max($gate, $area)}]
+      } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        if {$macro in $sram_masters && $gate > 0} {
+          dict set shares $macro/$pin [expr {$metal / $gate}]
+        }
+        set pin ""
+      }
+    }
+    close $file
+  }
+  foreach master $sram_masters {
+    if {[llength [dict keys $shares $master/*]] == 0} {
+      error "eco: no antenna gate area read for any pin of $master"
+    }
+  }
+  return $shares
+}
+
+# The checker's highest cumulative metal ratio at one pin of a net
+# Only the layers on which no diffusion protects the gate count: where the
+# checker asks the kit's metal limit (200) and not the far higher limit of
+# a gate that a driver or diode already reaches.
+proc checker_ratio {net_name pin_name} {
+  global build
+  set report $build/sram_antenna_net.txt
+  file delete $report
+  check_antennas -verbose -net $net_name -report_file $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set inside 0
+  set ratio ""
+  set last ""
+  foreach line $lines {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set inside [expr {$name eq $pin_name}]
+      if {$inside} { set ratio 0.0 }
+    } elseif {$inside && [regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set last $value
+    } elseif {$inside && [regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required] && $last ne ""} {
+      if {$required > 0.0 && $required <= 200.0} {
+        set ratio [expr {max($ratio, $last)}]
+      }
+      set last ""
+    }
+  }
+  if {$ratio eq ""} {
+    error "eco: the antenna checker's report of $net_name names no pin $pin_name"
+  }
+  return $ratio
+}
+
+# SRAM inputs over the ratio, with the SRAM's own metal counted
+proc sram_antenna_pins {shares} {
+  set block [ord::get_db_block]
+  set over {}
+  set worst 0.0
+  set worst_pin ""
+  set checked 0
+  suppress_message ANT 1
+  suppress_message ANT 2
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set key $master/[[$iterm getMTerm] getName]
+      if {![dict exists $shares $key]} continue
+      if {[$net getWire] eq "NULL"} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set ratio [expr {[checker_ratio [$net getName] $pin_name] + [dict get $shares $key]}]
+      incr checked
+      if {$ratio > $worst} {
+        set worst $ratio
+        set worst_pin $pin_name
+      }
+      if {$ratio > [sram_antenna_ratio]} {
+        lappend over [list $iterm $ratio]
+      }
+    }
+  }
+  unsuppress_message ANT 1
+  unsuppress_message ANT 2
+  if {$checked == 0} {
+    error "eco: no routed SRAM input found for the antenna count"
+  }
+  puts [format "eco: SRAM inputs: %d routed, worst ratio %.1f with the SRAM's metal (%s), %d over %.0f" \
+    $checked $worst $worst_pin [llength $over] [sram_antenna_ratio]]
+  return $over
+}
+
+# Put a diode beside each SRAM input over the ratio and route its net again
+proc repair_sram_antennas {label} {
+  global build
+  set shares [sram_pin_shares]
+  set over [sram_antenna_pins $shares]
+  if {[llength $over] == 0} return
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  remove_fillers
+  set before [cell_states]
+  set guides [net_guides]
+  global_route -start_incremental
+  foreach entry $over {
+    lassign $entry iterm ratio
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+      set y [expr {[$macro_box yMin] - $halo - [$diode getHeight]}]
+    } else {
+      set y [expr {[$macro_box yMax] + $halo}]
+    }
+    set index 0
+    while {[$block findInst sram_diode_$index] ne "NULL"} { incr index }
+    set inst [odb::dbInst_create $block $diode sram_diode_$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$iterm getNet]
+    puts [format "eco: diode sram_diode_%d on %s/%s (ratio %.1f)" $index \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $ratio]
+  }
+  legalize_changes $before [lock_placed]
+  global_route -end_incremental -allow_congestion
+  unroute_changed $before $guides
+  route_changes $build "$label SRAM antennas"
+  set left [sram_antenna_pins $shares]
+  if {[llength $left] > 0} {
+    puts "eco: [llength $left] SRAM inputs still over [sram_antenna_ratio] after their diodes"
+  }
 }
 repair_antenna_rounds first
 
@@ -809,7 +977,7 @@ for {set round 1} {$round <= 3} {incr round} {
 rename_nets_apart
 
 # Save
-# The clock skew stage (flow/skew.tcl) takes this layout to final.odb.
+# The last-violation stage (flow/mend_drc.tcl) reads this layout.
 write_db $build/eco.odb
 
 # Time the result

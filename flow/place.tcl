@@ -105,6 +105,80 @@ set start [clock seconds]
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
+# Keep each SRAM's unit on the side of its pins
+# Every signal pin of the SRAMs lies on one long edge, the bottom in R0 and
+# the top in MX. Global placement put some of a unit's cells beyond the
+# other edge: 130 of bank p03's and 179 of bank p12's in run U (98 and 2 in
+# release 1.1's placement), among them request, launch and address
+# registers, so their buses crossed the SRAM, where TopMetal1 is the only
+# vertical layer. U's global routes then carried 61 overflow, its routed
+# core_clk spread grew to 0.963 ns in the channel between the central
+# banks, and a net crossing bank p03's SRAM was left shorted to its grid
+# after the ECO. Each cell of the unit that lies within the SRAM's width and
+# nearer the far edge than the pin edge (on the SRAM, where global placement
+# lets cells overlap it, or beyond it) is moved to the pin side at the same distance from the
+# SRAM's halo, keeping its x, but no deeper than half the room before the
+# next SRAM or the core edge, and legalization settles it with the rest.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set moved_total 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_name [$inst getName]
+  if {![regexp {^(.*)\.u_memory\.u_sram$} $macro_name -> unit]} {
+    error "place: macro $macro_name is not a unit's SRAM"
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    error "place: SRAM $macro_name in orientation $orient"
+  }
+  # Room on the pin side, to the core edge or to the halo of the next SRAM,
+  # of which a unit takes the half nearer its own SRAM
+  set core [$block getCoreArea]
+  if {$orient eq "R0"} {
+    set limit [$core yMin]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {![[$other getMaster] isBlock] || $other eq $inst} continue
+      if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+      if {[$other_box yMax] <= [$box yMin]} { set limit [expr {max($limit, [$other_box yMax] + $halo)}] }
+    }
+    set room [expr {[$box yMin] - $halo - $limit}]
+  } else {
+    set limit [$core yMax]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {![[$other getMaster] isBlock] || $other eq $inst} continue
+      if {[$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} continue
+      if {[$other_box yMin] >= [$box yMax]} { set limit [expr {min($limit, [$other_box yMin] - $halo)}] }
+    }
+    set room [expr {$limit - [$box yMax] - $halo}]
+  }
+  set moved 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock] || [$cell getPlacementStatus] ne "PLACED"} continue
+    if {![string match $unit.* [$cell getName]]} continue
+    lassign [$cell getLocation] x y
+    set height [[$cell getMaster] getHeight]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$orient eq "R0" && $y + $height / 2 > $middle} {
+      set depth [expr {min(max(0, $y - [$box yMax] - $halo), $room / 2 - $height)}]
+      set y [expr {[$box yMin] - $halo - $depth - $height}]
+    } elseif {$orient eq "MX" && $y + $height / 2 < $middle} {
+      set depth [expr {min(max(0, [$box yMin] - $halo - $y - $height), $room / 2 - $height)}]
+      set y [expr {[$box yMax] + $halo + $depth}]
+    } else {
+      continue
+    }
+    $cell setLocation $x $y
+    incr moved
+  }
+  puts "place: [regsub {^u_core\.u_(front|back)\.} $unit {}]: $moved cells moved from beyond its SRAM to the side of its pins"
+  incr moved_total $moved
+}
+puts "place: $moved_total cells moved to the pin side of their SRAMs"
+
 # Fence each lane's write side beside its clock pad
 # Every other register on a lane clock (the FIFO words, write pointer and
 # reset synchronizer) goes into a fence of 160 by 160 um inside the core edge

@@ -110,7 +110,33 @@ proc layout_figures {} {
     dict set figures hold_$corner [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
   }
   dict set figures electrical [report_electrical skew]
+  dict set figures violations [routing_violations]
   return $figures
+}
+
+# Violations of the routing rules, by the detailed router's checker
+# A round's reroutes can end their passes with violations left, which no
+# later stage mends, so a round that leaves any is not kept. The report
+# holds three lines for each violation.
+proc routing_violations {} {
+  global build
+  set path $build/skew_check.rpt
+  file delete $path
+  drt::check_drc -output_file $path
+  if {![file exists $path]} {
+    error "skew: the checker wrote no report"
+  }
+  set file [open $path]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set count 0
+  foreach line $lines {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  if {[llength $lines] != 3 * $count && !($count == 0 && $lines eq {{}})} {
+    error "skew: the checker's report $path does not read as violations"
+  }
+  return $count
 }
 proc print_spread {label} {
   set arrivals [lmap sink [clock_sinks] {lindex $sink 1}]
@@ -119,10 +145,10 @@ proc print_spread {label} {
   puts [format "skew: %s: core_clk %.3f to %.3f ns (%.3f ns)" $label $earliest $latest [expr {$latest - $earliest}]]
 }
 proc print_figures {label figures} {
-  puts [format "skew: %s: core_clk %.3f to %.3f ns (%.3f ns), setup %.3f / %.3f ns, hold %.3f / %.3f ns at slow / fast, %d electrical violators" \
+  puts [format "skew: %s: core_clk %.3f to %.3f ns (%.3f ns), setup %.3f / %.3f ns, hold %.3f / %.3f ns at slow / fast, %d electrical violators, %d routing violations" \
     $label [dict get $figures earliest] [dict get $figures latest] [dict get $figures spread] \
     [dict get $figures setup_slow] [dict get $figures setup_fast] [dict get $figures hold_slow] [dict get $figures hold_fast] \
-    [dict get $figures electrical]]
+    [dict get $figures electrical] [dict get $figures violations]]
 }
 
 # The clock tree cell that drives a net: a buffer or a clock gate, or ""
@@ -547,12 +573,25 @@ if {[info exists ::env(SKEW_SAVE)]} {
 # The ECO's layout is extracted and measured first. Each round starts from
 # the best layout so far, and is kept when its spread is at least 5 ps
 # smaller and it leaves setup and hold met at both corners (or no worse than
-# before) and no more electrical violators; otherwise the rounds end.
+# before), no more electrical violators and no more routing violations;
+# otherwise the rounds end.
+#
+# A round runs under a time limit of SKEW_ROUND_LIMIT seconds. On U's
+# layout the first round's hold reroute stalled in its third pass: one
+# worker's maze search at full load and the other threads idle, with no new
+# log line for 87 minutes until it was stopped. A round that reaches the
+# limit is stopped and not kept, and the rounds end, as for a round that
+# does not gain. Any other failure of a round stops the stage.
 proc run_round {round from} {
   global build skew_script
   set log $build/logs/skew_round_$round.log
-  set status [catch {exec env SKEW_ROUND=$round SKEW_FROM=$from \
+  set limit $::env(SKEW_ROUND_LIMIT)
+  set status [catch {exec timeout --kill-after=60 $limit env SKEW_ROUND=$round SKEW_FROM=$from \
     openroad -exit -no_init -threads [ord::thread_count] $skew_script >& $log} message]
+  if {$status && [lindex $::errorCode 0] eq "CHILDSTATUS" && [lindex $::errorCode 2] in {124 137} && $round > 0} {
+    puts "skew: round $round stopped at its limit of $limit s; its log is $log"
+    return ""
+  }
   if {$status || ![file exists $build/skew_$round.figures]} {
     error "skew: round $round failed ($message); its log is $log"
   }
@@ -575,8 +614,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {[dict get $best_figures spread] <= $window} break
   set round_start [clock seconds]
   set figures [run_round $round $build/skew_$best]
+  if {$figures eq ""} {
+    puts "skew: round $round not kept; the rounds end"
+    break
+  }
   print_figures "round $round" $figures
   set better [expr {[dict get $figures spread] < [dict get $best_figures spread] - 0.005}]
+  if {[dict get $figures violations] > [dict get $best_figures violations]} { set better 0 }
   foreach corner {slow fast} {
     foreach kind {setup hold} {
       if {[dict get $figures ${kind}_$corner] < min(0.0, [dict get $best_figures ${kind}_$corner])} { set better 0 }
