@@ -110,7 +110,7 @@ of this repository.
 | `make route` | global routing with repair, antenna repair and detailed routing (`routed.odb`) |
 | `make eco` | the ECO on extracted parasitics and the reroute, in two stages: repair rounds (`eco_repair.odb`, also `make eco-repair`), then long-wire buffering, antenna repair and mending from that database (`eco.odb`) |
 | `make mend-drc` | the detailed router's last violations: each one's signal nets taken off, their global routes widened and routed again, the antennas repaired; then a buffer ahead of each input left short of hold (`mended.odb`) |
-| `make skew` | the clock skew ECO: rounds that move whole subtrees of `core_clk` on the extracted routes, each kept only when it lowers the spread (`final.odb`) |
+| `make skew` | the clock skew ECO: rounds that move whole subtrees of `core_clk` on the extracted routes, each kept only when it lowers the spread, leaves no new violation and ends within its time limit (`final.odb`) |
 | `make finish views` | GDS with seal ring and fill, and the hand-off views: LEF, Liberty, SPEF at slow, typical and fast, netlist, chain order, SDC of both modes, lane report |
 | `make check-views` | every view read back by OpenROAD, OpenSTA and KLayout |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/xcorr_chip.toml --record` with the project's own checks beside it |
@@ -269,13 +269,6 @@ predicted spread (0.8 ns) would not have met the 0.6 ns target either.
   SVA property was read, not proved. It has no cover task (a trace needs
   about 2,200 steps); properties that must fail stand in for covers
   (`formal/README.rst`).
-* The skew stage has no guard against a stalled detailed router: a round
-  that stalls holds the build until it is stopped.
-* The comment at the end of `flow/eco.tcl` still says that the clock skew
-  stage takes `eco.odb` to `final.odb`; the skew stage now reads the
-  last-violation stage's `mended.odb`. The comment was left, since any
-  change to `flow/eco.tcl` reruns both ECO stages of a build (about five
-  hours on U).
 * The power recovery (group clock gates in the RTL, leaf gate copies in the
   tree stage, a power goal of 50.4 mW) is deferred. Its last state is commit
   `4de499a`, where neither its clean run R14 nor its tree run G15 reached a
